@@ -1,6 +1,6 @@
 // Dual-Doppler frequency tracker with two NCO derotators.
 module corvallis_afc #(
-    parameter LANES = 4
+    parameter LANES = 3
 ) (
     input          clk,
     input          aclk,

@@ -1,0 +1,94 @@
+SHELL := /bin/bash
+FLOW_HOME ?= /opt/orfs/flow
+THREADS   ?= 8
+RTL_DIR   ?= $(CURDIR)/rtl
+LANES     ?= 3
+
+BUILD     := $(CURDIR)/build/flow
+ORFS_WORK := $(BUILD)/orfs
+ORFS_OUT  := $(ORFS_WORK)/results/asap7/corvallis_afc/base
+STAMPS    := $(BUILD)/stamps
+OPENROAD  := openroad -no_init -no_splash -exit -threads $(THREADS)
+DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+RTL_FILES   = $(sort $(wildcard $(RTL_DIR)/*.v))
+FLOW_COMMON = flow/setup.tcl flow/settings.tcl $(wildcard flow/sdc/*.sdc)
+MODES       = func shift capture bist
+
+export BUILD THREADS FLOW_HOME
+
+.PHONY: synth floorplan pdn place reports flow-ci check-constraints check-floorplan clean FORCE
+.DELETE_ON_ERROR:
+
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/floorplan.odb
+pdn: $(BUILD)/pdn.odb
+place: $(BUILD)/detail_place.odb reports
+
+# CONTENT STAMPS
+# Each stamp is rewritten only when the hash of its inputs changes, so that a touched but unchanged file
+# rebuilds nothing.
+$(STAMPS)/%.hash: FORCE
+	@mkdir -p $(@D)
+	@{ cat /dev/null $(HASH_INPUTS); echo "$(HASH_EXTRA)"; } | sha256sum > $@.new
+	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; fi
+
+$(STAMPS)/synth.hash: HASH_INPUTS = $(RTL_FILES) flow/config.mk
+$(STAMPS)/synth.hash: HASH_EXTRA = $(LANES) $(DONT_USE)
+
+# SYNTHESIS
+$(BUILD)/synth.v: $(STAMPS)/synth.hash
+	@test -n "$(RTL_FILES)" || { echo "no RTL in $(RTL_DIR)"; exit 1; }
+	rm -rf $(ORFS_WORK)
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
+	    RTL_DIR=$(RTL_DIR) LANES=$(LANES) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" \
+	    $(ORFS_OUT)/1_2_yosys.v
+	cp $(ORFS_OUT)/1_2_yosys.v $@
+	cp $(ORFS_WORK)/reports/asap7/corvallis_afc/base/synth_stat.txt $(BUILD)/synth_stat.txt
+
+# PHYSICAL STAGES
+# Every stage reads the database of the one before and writes its own.
+$(STAMPS)/floorplan.hash: HASH_INPUTS = flow/floorplan.tcl $(FLOW_COMMON)
+$(STAMPS)/pdn.hash: HASH_INPUTS = flow/pdn.tcl $(FLOW_COMMON)
+$(STAMPS)/taps.hash: HASH_INPUTS = flow/taps.tcl $(FLOW_COMMON)
+$(STAMPS)/scan.hash: HASH_INPUTS = flow/scan.tcl $(FLOW_COMMON)
+$(STAMPS)/global_place.hash: HASH_INPUTS = flow/global_place.tcl $(FLOW_COMMON)
+$(STAMPS)/detail_place.hash: HASH_INPUTS = flow/detail_place.tcl $(FLOW_COMMON)
+
+$(BUILD)/floorplan.odb: $(BUILD)/synth.v $(STAMPS)/floorplan.hash
+$(BUILD)/pdn.odb: $(BUILD)/floorplan.odb $(STAMPS)/pdn.hash
+$(BUILD)/taps.odb: $(BUILD)/pdn.odb $(STAMPS)/taps.hash
+$(BUILD)/scan.odb: $(BUILD)/taps.odb $(STAMPS)/scan.hash
+$(BUILD)/global_place.odb: $(BUILD)/scan.odb $(STAMPS)/global_place.hash
+$(BUILD)/detail_place.odb: $(BUILD)/global_place.odb $(STAMPS)/detail_place.hash
+
+$(BUILD)/%.odb:
+	@mkdir -p $(BUILD)/logs
+	$(OPENROAD) flow/$*.tcl > $(BUILD)/logs/$*.log 2>&1 || { tail -20 $(BUILD)/logs/$*.log; exit 1; }
+	@grep -h "^Floorplan:\|^Scan:" $(BUILD)/logs/$*.log || true
+
+# REPORTS
+reports: $(BUILD)/reports/timing.rpt $(BUILD)/reports/detail_place.png
+
+$(BUILD)/reports/timing.rpt $(BUILD)/detail_place.def: $(BUILD)/detail_place.odb flow/report.tcl
+	STAGE=detail_place $(OPENROAD) flow/report.tcl > $(BUILD)/logs/report.log 2>&1 || { tail -20 $(BUILD)/logs/report.log; exit 1; }
+	@cat $(BUILD)/reports/timing.rpt $(BUILD)/reports/utilization.rpt
+
+$(BUILD)/reports/%.png: $(BUILD)/%.def flow/picture.py
+	klayout -zz -rd def_file=$< -rd png_file=$@ -rd flow_home=$(FLOW_HOME) -r flow/picture.py
+
+# CHECKS
+check-constraints: $(BUILD)/global_place.odb
+	@for mode in $(MODES); do \
+	    MODE=$$mode STAGE=global_place $(OPENROAD) flow/check_constraints.tcl > $(BUILD)/logs/constraints_$$mode.log 2>&1 \
+	        || { grep -v "STA-1212" $(BUILD)/logs/constraints_$$mode.log | tail -5; exit 1; }; \
+	    grep -h "^Constraints" $(BUILD)/logs/constraints_$$mode.log; \
+	done
+
+check-floorplan: $(BUILD)/global_place.odb
+	CHECK_DB=$< $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | grep -v "^\[\|^$$"; exit $${PIPESTATUS[0]}
+
+flow-ci: check-constraints check-floorplan
+
+clean:
+	rm -rf $(BUILD)

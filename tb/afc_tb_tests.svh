@@ -1,0 +1,617 @@
+// FIRST TRANSFER AFTER A RESET
+
+// Counts edges of one domain from the release and returns the edge of the first handshake.
+task automatic first_pilot_edge(output int edge_number);
+    edge_number = 0;
+    while (edge_number < 40) begin
+        clk_tick();
+        edge_number++;
+        if (pilot_tvalid && s_pilot_tready)
+            return;
+    end
+endtask
+
+task automatic first_sample_edge(output int edge_number);
+    edge_number = 0;
+    while (edge_number < 40) begin
+        clk_tick();
+        edge_number++;
+        if (sample_tvalid && s_sample_tready)
+            return;
+    end
+endtask
+
+task automatic first_axil_edges(output int read_edge, output int write_edge);
+    int edge_number;
+    bit read_done;
+    bit write_done;
+    read_edge = 0;
+    write_edge = 0;
+    edge_number = 0;
+    while (edge_number < 40 && (read_edge == 0 || write_edge == 0)) begin
+        aclk_tick();
+        edge_number++;
+        if (arvalid && s_arready) begin
+            read_edge = edge_number;
+            arvalid <= 1'b0;
+        end
+        if (awvalid && s_awready && wvalid && s_wready) begin
+            write_edge = edge_number;
+            awvalid <= 1'b0;
+            wvalid <= 1'b0;
+        end else if ((awvalid && s_awready) != (wvalid && s_wready)) begin
+            fail("write address and data split right after axil_rst_n");
+        end
+    end
+    rready <= 1'b1;
+    bready <= 1'b1;
+    read_done = 1'b0;
+    write_done = 1'b0;
+    edge_number = 0;
+    while (!(read_done && write_done)) begin
+        aclk_tick();
+        if (s_rvalid && rready) begin
+            read_done = 1'b1;
+            rready <= 1'b0;
+            if (s_rdata !== reg_table[0].reset)
+                fail($sformatf("first read after axil_rst_n returned 0x%08h", s_rdata));
+        end
+        if (s_bvalid && bready) begin
+            write_done = 1'b1;
+            bready <= 1'b0;
+        end
+        edge_number++;
+        if (edge_number > 40)
+            fail("no response to the first accesses after axil_rst_n");
+    end
+endtask
+
+// Offers a one-beat symbol and a sample beat, or an AXI4-Lite read and write, before the
+// release and checks that each is taken on exactly the fifth edge of its domain.
+task automatic release_and_check(input bit clk_domain, input realtime release_ns, input string what);
+    int pilot_edge;
+    int sample_edge;
+    int read_edge;
+    int write_edge;
+
+    if (clk_domain) begin
+        pilot_tdata <= random_beat();
+        pilot_tuser <= 12'h000;
+        pilot_tlast <= 1'b1;
+        pilot_tvalid <= 1'b1;
+        sample_mode = 2;
+        sample_gap = 0;
+    end else begin
+        araddr <= REG_ID;
+        arvalid <= 1'b1;
+        awaddr <= REG_WINDOW_HALF;
+        wdata <= 32'h5;
+        wstrb <= 4'hF;
+        awvalid <= 1'b1;
+        wvalid <= 1'b1;
+    end
+    if (release_ns > $realtime)
+        #(release_ns - $realtime);
+    if (clk_domain) begin
+        rst_n = 1'b1;
+        fork
+            first_pilot_edge(pilot_edge);
+            first_sample_edge(sample_edge);
+        join
+        pilot_tvalid <= 1'b0;
+        pilot_tlast <= 1'b0;
+        sample_mode = 1;
+        if (pilot_edge != 5 || sample_edge != 5)
+            fail($sformatf("%s: first pilot beat on clk edge %0d, sample beat on %0d, expected 5", what,
+                           pilot_edge, sample_edge));
+    end else begin
+        axil_rst_n = 1'b1;
+        first_axil_edges(read_edge, write_edge);
+        if (read_edge != 5 || write_edge != 5)
+            fail($sformatf("%s: first read on aclk edge %0d, write on %0d, expected 5", what, read_edge,
+                           write_edge));
+    end
+endtask
+
+// Places the bench a given time after a clk rising edge that is (aligned) or is not an aclk
+// rising edge.
+task automatic align_to_clk(input bit aligned, input real offset_ns);
+    clk_tick();
+    while (aclk != aligned)
+        clk_tick();
+    if (offset_ns > 0.001)
+        #(offset_ns - 0.001);
+endtask
+
+// RESETS
+
+task automatic check_rw_at_reset(input string what);
+    for (int i = 1; i <= 12; i++)
+        axil_expect(reg_table[i].addr, reg_table[i].reset, what);
+endtask
+
+task automatic read_state(output logic [31:0] values [4]);
+    axil_read(REG_PAIR_COUNT, values[0]);
+    axil_read(REG_FREQ0, values[1]);
+    axil_read(REG_FREQ1, values[2]);
+    axil_read(REG_SYMBOL_COUNT, values[3]);
+endtask
+
+task automatic offer_pilot_stream();
+    pilot_tdata <= random_beat();
+    pilot_tuser <= 12'h010;
+    pilot_tlast <= 1'b0;
+    pilot_tvalid <= 1'b1;
+endtask
+
+// All three asserted on one edge, each released after exactly its minimum length.
+task automatic reset_all_minimum(input string what, input bit align);
+    realtime asserted;
+    if (align)
+        align_to_clk(1'b1, 0.2);
+    asserted = $realtime;
+    rst_n = 1'b0;
+    axil_rst_n = 1'b0;
+    trst_n = 1'b0;
+    axil_idle();
+    derot_restart();
+    pilot_restart();
+    fork
+        begin
+            #20.0 trst_n = 1'b1;
+        end
+        release_and_check(1'b1, asserted + 4 * period_ns, {what, ", rst_n"});
+        release_and_check(1'b0, asserted + 8 * period_ns, {what, ", axil_rst_n"});
+    join
+    tap_check_enable = 1'b1;
+endtask
+
+task automatic test_resets();
+    logic [31:0] earlier [4];
+    logic [31:0] later [4];
+    real offsets [3];
+    realtime asserted;
+    longint started;
+
+    load_sine_table();
+    load_case("workload");
+
+    // power-up
+    #0.1;
+    poll_restart();
+    reset_all_minimum("power-up", 1'b0);
+    x_check_enable = 1'b1;
+    axil_expect(REG_SYMBOL_COUNT, 32'h0001_0000, "one-beat symbol after power-up");
+    axil_expect(REG_WINDOW_HALF, 32'h5, "write in the first cycle after power-up");
+    axil_write(REG_WINDOW_HALF, reg_table[4].reset);
+
+    // traffic up to the first pair
+    derot_restart();
+    pilot_restart();
+    expect_words();
+    latency_fixed_check = 1'b1;
+    write_case_config();
+    sample_mode = 1;
+    poller_start();
+    fork
+        run_stim();
+    join_none
+    started = cycle;
+    while (pairs_checked < 1) begin
+        clk_tick();
+        if (cycle - started > 400000)
+            fail("resets: first pair not seen");
+    end
+    stop_stim();
+    poller_stop();
+    derot_freeze();
+    read_state(earlier);
+    offer_pilot_stream();
+
+    // axil_rst_n alone, in each part of a transfer and at each aclk/clk phase
+    axil_lock();
+    for (int variant = 0; variant < 4; variant++) begin
+        case (variant)
+            0: begin
+                align_to_clk(1'b1, 0.0);
+                awaddr <= REG_ITERATIONS;
+                wdata <= 32'h9;
+                wstrb <= 4'hF;
+                awvalid <= 1'b1;
+                wvalid <= 1'b1;
+                aclk_tick();
+                #0.003;
+            end
+            1: begin
+                align_to_clk(1'b1, 0.0);
+                araddr <= REG_FREQ0;
+                arvalid <= 1'b1;
+                do
+                    aclk_tick();
+                while (!s_arready);
+                arvalid <= 1'b0;
+                aclk_tick();
+                align_to_clk(1'b0, 0.003);
+            end
+            2: begin
+                align_to_clk(1'b1, 0.0);
+                awaddr <= REG_LEAK_SHIFT;
+                wdata <= 32'h7;
+                wstrb <= 4'hF;
+                awvalid <= 1'b1;
+                wvalid <= 1'b1;
+                do
+                    aclk_tick();
+                while (!(s_awready && s_wready));
+                awvalid <= 1'b0;
+                wvalid <= 1'b0;
+                aclk_tick();
+                #(period_ns * 0.5);
+            end
+            default: begin
+                align_to_clk(1'b0, period_ns - 0.003);
+            end
+        endcase
+        asserted = $realtime;
+        axil_rst_n = 1'b0;
+        axil_idle();
+        #(period_ns * 0.5);
+        if (awready !== 1'b0 || wready !== 1'b0 || bvalid !== 1'b0 || arready !== 1'b0 || rvalid !== 1'b0)
+            fail($sformatf("axil_rst_n variant %0d: AXI4-Lite ready/valid still high", variant));
+        release_and_check(1'b0, asserted + 8 * period_ns, $sformatf("axil_rst_n variant %0d", variant));
+    end
+    axil_unlock();
+
+    // RW back at reset, clk domain state kept
+    axil_write(REG_WINDOW_HALF, reg_table[4].reset);
+    check_rw_at_reset("RW register after axil_rst_n");
+    read_state(later);
+    for (int i = 0; i < 3; i++)
+        if (later[i] !== earlier[i])
+            fail($sformatf("axil_rst_n changed a clk domain register: 0x%08h to 0x%08h", earlier[i], later[i]));
+
+    // trst_n alone in the middle of a BYPASS scan
+    tap_instruction(IR_BYPASS);
+    begin
+        logic out;
+        tap_step(1'b1, 1'b0, out);
+        tap_step(1'b0, 1'b0, out);
+        tap_step(1'b0, 1'b0, out);
+        tap_step(1'b0, 1'b1, out);
+    end
+    #3.0 trst_n = 1'b0;
+    #20.0 trst_n = 1'b1;
+    tap_check_idcode("after trst_n alone");
+    read_state(later);
+    for (int i = 0; i < 3; i++)
+        if (later[i] !== earlier[i])
+            fail("trst_n changed a clk domain register");
+    axil_expect(REG_ITERATIONS, reg_table[2].reset, "RW register over trst_n");
+
+    // rst_n alone while a pilot beat is offered, at three phases
+    offsets = '{0.003, period_ns * 0.5, period_ns - 0.003};
+    axil_write(REG_ITERATIONS, 32'h7);
+    for (int variant = 0; variant < 3; variant++) begin
+        offer_pilot_stream();
+        align_to_clk(variant == 1, offsets[variant]);
+        asserted = $realtime;
+        rst_n = 1'b0;
+        derot_process(1'b1);
+        derot_restart();
+        pilot_restart();
+        #(period_ns * 0.3);
+        if (pilot_tready !== 1'b0 || sample_tready !== 1'b0 || derot_tvalid !== 1'b0)
+            fail($sformatf("rst_n variant %0d: clk domain ready/valid still high", variant));
+        if (variant == 2) begin
+            axil_expect(REG_FREQ0, 32'h0, "FREQ0 read while rst_n is low");
+            axil_expect(REG_PAIR_COUNT, 32'h0, "PAIR_COUNT read while rst_n is low");
+            axil_write(REG_ITERATIONS, 32'h9);
+            release_and_check(1'b1, $realtime + 0.4, "rst_n held long");
+        end else begin
+            release_and_check(1'b1, asserted + 4 * period_ns, $sformatf("rst_n variant %0d", variant));
+        end
+        if (variant == 0) begin
+            axil_expect(REG_ITERATIONS, 32'h7, "RW register over rst_n");
+            for (int i = 13; i < REG_TOTAL; i++)
+                if (reg_table[i].addr != REG_SYMBOL_COUNT)
+                    axil_expect(reg_table[i].addr, reg_table[i].reset, "RO register after rst_n");
+            axil_expect(REG_SYMBOL_COUNT, 32'h0001_0000, "SYMBOL_COUNT after rst_n and a one-beat symbol");
+        end
+    end
+    axil_expect(REG_ITERATIONS, 32'h9, "RW write while rst_n was low");
+
+    // all together, then checked traffic
+    reset_all_minimum("all together", 1'b1);
+    tap_check_idcode("after all resets");
+    axil_write(REG_WINDOW_HALF, reg_table[4].reset);
+    check_rw_at_reset("RW register after all resets");
+
+    derot_restart();
+    pilot_restart();
+    poll_restart();
+    expect_words();
+    write_case_config();
+    poller_start();
+    fork
+        run_stim();
+    join_none
+    started = cycle;
+    while (pairs_checked < 1) begin
+        clk_tick();
+        if (cycle - started > 400000)
+            fail("resets: pair after the resets not seen");
+    end
+    stop_stim();
+    sample_drain();
+    poller_stop();
+    poll_once();
+    derot_process(1'b1);
+    derot_report();
+    print_figures();
+endtask
+
+// BACK-PRESSURE
+
+task automatic test_backpressure();
+    longint accepts;
+    longint mark;
+
+    load_sine_table();
+    reset_all();
+    derot_restart();
+    latency_fixed_check = 1'b0;
+    sample_mode = 2;
+    derot_tready <= 1'b1;
+    wait_cycles(200);
+
+    // random, one cycle in two
+    repeat (1500) begin
+        clk_tick();
+        derot_tready <= $urandom_range(1, 0);
+    end
+
+    // long stalls from every phase of the input spacing
+    for (int phase = 0; phase < 4; phase++) begin
+        derot_tready <= 1'b1;
+        wait_cycles(40);
+        mark = last_sample_accept;
+        while (last_sample_accept == mark)
+            clk_tick();
+        repeat (phase)
+            clk_tick();
+        derot_tready <= 1'b0;
+        wait_cycles(48);
+        accepts = sample_accepts;
+        wait_cycles(16);
+        if (sample_accepts != accepts)
+            fail($sformatf("sample port kept accepting during a long stall (phase %0d)", phase));
+        derot_tready <= 1'b1;
+        wait_cycles(40);
+    end
+
+    // bursts of stalls of random length
+    repeat (200) begin
+        derot_tready <= 1'b0;
+        wait_cycles($urandom_range(30, 1));
+        derot_tready <= 1'b1;
+        wait_cycles($urandom_range(10, 1));
+    end
+
+    if (output_beats < 500)
+        fail($sformatf("only %0d beats went through", output_beats));
+    sample_drain();
+    derot_process(1'b1);
+    if (pending_beats.size() != 0)
+        fail("derotated beats left unchecked");
+    $display("%0d sample beats checked", output_beats);
+    print_figures();
+endtask
+
+// TAP AND REGISTER FILE
+
+task automatic check_register_file();
+    logic [31:0] value;
+    logic [31:0] pattern;
+    logic [31:0] expected;
+    logic [11:0] unmapped [6];
+
+    foreach (reg_table[i])
+        axil_expect(reg_table[i].addr, reg_table[i].reset, {"reset value of ", reg_table[i].name});
+
+    // RW registers with byte masks
+    for (int i = 1; i <= 12; i++) begin
+        axil_write(reg_table[i].addr, 32'hFFFF_FFFF);
+        axil_expect(reg_table[i].addr, reg_table[i].mask, {"all ones to ", reg_table[i].name});
+        for (int b = 0; b < 4; b++) begin
+            pattern = 32'hA55A_C33C ^ (32'h1111_1111 * (b + 1));
+            axil_write(reg_table[i].addr, pattern, 4'b0001 << b);
+            expected = reg_table[i].mask;
+            expected[8 * b +: 8] = pattern[8 * b +: 8] & reg_table[i].mask[8 * b +: 8];
+            axil_expect(reg_table[i].addr, expected, $sformatf("%s with wstrb %b", reg_table[i].name, 4'b0001 << b));
+            axil_write(reg_table[i].addr, 32'hFFFF_FFFF);
+        end
+        axil_write(reg_table[i].addr, 32'h0);
+        axil_expect(reg_table[i].addr, 32'h0, {"zero to ", reg_table[i].name});
+        axil_write(reg_table[i].addr, reg_table[i].reset);
+    end
+
+    // RO registers ignore writes
+    for (int i = 13; i < REG_TOTAL; i++) begin
+        axil_write(reg_table[i].addr, 32'hFFFF_FFFF);
+        axil_expect(reg_table[i].addr, reg_table[i].reset, {"write to RO ", reg_table[i].name});
+    end
+    axil_write(REG_ID, 32'h0);
+    axil_expect(REG_ID, reg_table[0].reset, "write to ID");
+
+    // unmapped addresses
+    unmapped = '{12'h034, 12'h03C, 12'h068, 12'h100, 12'h800, 12'hFFC};
+    foreach (unmapped[i]) begin
+        axil_write(unmapped[i], 32'hFFFF_FFFF);
+        axil_expect(unmapped[i], 32'h0, $sformatf("unmapped 0x%03h", unmapped[i]));
+    end
+    foreach (reg_table[i])
+        axil_expect(reg_table[i].addr, reg_table[i].reset, {"after unmapped writes, ", reg_table[i].name});
+
+    // address and data in either order
+    for (int order = 0; order < 3; order++) begin
+        axil_write(REG_POWER_THRESHOLD, 32'h1357_9BD0 + order, 4'hF, order);
+        axil_expect(REG_POWER_THRESHOLD, 32'h1357_9BD0 + order, $sformatf("write order %0d", order));
+    end
+
+    // back-pressure on bready and rready
+    axil_response_delay = 5;
+    axil_write(REG_TAP_STEP, 32'h0000_1234);
+    axil_expect(REG_TAP_STEP, 32'h0000_1234, "read with rready held low");
+    axil_write(REG_PAIR_TIMEOUT, 32'h0001_2345, 4'hF, 1);
+    axil_expect(REG_PAIR_TIMEOUT, 32'h0001_2345, "write with bready held low");
+    axil_response_delay = 0;
+
+    same_edge_check();
+
+    for (int i = 1; i <= 12; i++)
+        axil_write(reg_table[i].addr, reg_table[i].reset);
+endtask
+
+// The read offset is stepped until the write and the read are accepted on one aclk edge.
+task automatic same_edge_check();
+    logic [31:0] data;
+    longint write_cycle;
+    longint read_cycle;
+    bit checked;
+
+    checked = 1'b0;
+    for (int delay = 0; delay < 4 && !checked; delay++) begin
+        axil_write(REG_POWER_THRESHOLD, 32'h0BAD_0000 + delay);
+        axil_lock();
+        fork
+            axil_write_raw(REG_POWER_THRESHOLD, 32'h600D_0000 + delay, 4'hF, 0, write_cycle);
+            begin
+                repeat (delay)
+                    aclk_tick();
+                axil_read_raw(REG_POWER_THRESHOLD, data, read_cycle);
+            end
+        join
+        axil_unlock();
+        if (write_cycle == read_cycle) begin
+            checked = 1'b1;
+            if (data !== 32'h0BAD_0000 + delay)
+                fail($sformatf("read on the write's edge returned 0x%08h, not the old value", data));
+        end
+    end
+    if (!checked)
+        fail("no read and write of one register were accepted on the same edge");
+endtask
+
+task automatic check_tap();
+    logic [3:0] captured;
+    logic [12:0] status;
+    logic captured_bit;
+    logic [3:0] unknown [12];
+
+    // after trst_n
+    tap_reset_by_trst();
+    tap_check_idcode("after trst_n");
+    tap_instruction(IR_IDCODE);
+    tap_check_idcode("by instruction");
+
+    tap_instruction(IR_BYPASS);
+    tap_check_bypass("1111");
+    unknown = '{4'b0000, 4'b0010, 4'b0011, 4'b0110, 4'b0111, 4'b1000, 4'b1001, 4'b1010, 4'b1011,
+                4'b1100, 4'b1101, 4'b1110};
+    foreach (unknown[i]) begin
+        tap_instruction(unknown[i]);
+        tap_check_bypass($sformatf("%b", unknown[i]));
+    end
+
+    // five tms-high cycles
+    tap_reset_by_tms();
+    tap_check_idcode("after five tms-high cycles");
+
+    tap_instruction(IR_BYPASS);
+    tap_reset_by_trst();
+    tap_check_idcode("after trst_n from BYPASS");
+
+    // MBIST registers before any BIST
+    tap_read_mbist_status(status);
+    if (status !== 13'h0)
+        fail($sformatf("MBIST_STATUS 0x%04h before BIST", status));
+    tap_instruction(IR_MBIST_START);
+    begin
+        logic [63:0] out;
+        tap_scan_dr(64'h0, 1, out);
+        if (out[0] !== 1'b0)
+            fail("MBIST_START captured 1 before any request");
+    end
+endtask
+
+task automatic test_tap();
+    logic [12:0] status;
+    logic captured;
+    longint started;
+
+    load_sine_table();
+    reset_all();
+    derot_restart();
+    poll_restart();
+    expect_total = 0;
+
+    check_register_file();
+    check_tap();
+
+    // one checked BIST run with samples flowing
+    sample_mode = 1;
+    poller_start();
+    bist_run_checked();
+    axil_expect(REG_STATUS, 32'h6, "STATUS after BIST");
+
+    // trst_n during BIST does not stop it but clears the start bit
+    tap_write_mbist_start(1'b1, captured);
+    started = cycle;
+    while (!last_status[0]) begin
+        clk_tick();
+        if (cycle - started > 2000)
+            fail("second BIST did not start");
+    end
+    tap_reset_by_trst();
+    while (!(last_status[1] && !last_status[0])) begin
+        clk_tick();
+        if (cycle - started > 60000)
+            fail("BIST stopped by trst_n");
+    end
+    if (!last_status[2])
+        fail("second BIST did not pass");
+    tap_instruction(IR_MBIST_START);
+    begin
+        logic [63:0] out;
+        tap_scan_dr(64'h0, 1, out);
+        if (out[0] !== 1'b0)
+            fail("MBIST_START not cleared by trst_n");
+    end
+
+    // a request while BIST runs is ignored
+    tap_write_mbist_start(1'b1, captured);
+    started = cycle;
+    while (!last_status[0]) begin
+        clk_tick();
+        if (cycle - started > 2000)
+            fail("third BIST did not start");
+    end
+    tap_write_mbist_start(1'b0, captured);
+    tap_write_mbist_start(1'b1, captured);
+    while (!(last_status[1] && !last_status[0])) begin
+        clk_tick();
+        if (cycle - started > 60000)
+            fail("third BIST not done");
+    end
+    wait_cycles(3000);
+    if (last_status[0])
+        fail("a start request made while BIST ran was not ignored");
+    tap_read_mbist_status(status);
+    if (status !== 13'b0000000000_011)
+        fail($sformatf("MBIST_STATUS 0x%04h after the third BIST", status));
+
+    sample_drain();
+    poller_stop();
+    derot_process(1'b1);
+    print_figures();
+endtask
