@@ -92,3 +92,34 @@ flow-ci: check-constraints check-floorplan
 
 clean:
 	rm -rf $(BUILD)
+
+# VERIFICATION
+SIGNOFF_CONFIG := signoff/corvallis_afc.toml
+SIGNOFF_OUT    := build/signoff
+
+.PHONY: ci function early xcheck model-check cases lanes design-json
+
+design-json:
+	python3 tools/gen_design_json.py
+	git diff --exit-code design.json
+
+cases:
+	python3 model/gen_cases.py
+
+model-check:
+	python3 model/check_model.py
+
+xcheck:
+	scripts/xcheck.sh
+
+lanes:
+	scripts/lanes.sh
+
+function:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+
+early: $(BUILD)/global_place.odb
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(BUILD)/global_place.odb --out $(SIGNOFF_OUT)/early
+
+# Test command of the project, run by CI on every landing
+ci: design-json model-check xcheck function flow-ci early

@@ -194,8 +194,9 @@ read from the first beat of a symbol. ``s_axis_pilot_tready`` is low while both
 pilot banks are full, while BIST runs and during reset. A symbol whose
 ``tlast`` comes before or after the 819th beat is invalid: it is counted in
 ``SYMBOL_COUNT`` and dropped. Beats after the 819th are not stored. A symbol
-that is being received when BIST starts is abandoned, and after BIST every beat
-up to and including its ``tlast`` is accepted and discarded. After ``rst_n``
+that is being received when BIST starts is abandoned and counted as dropped.
+After BIST every beat up to and including its ``tlast`` is accepted and
+discarded. A symbol is counted as valid or dropped at its ``tlast``. After ``rst_n``
 the first beat accepted starts a new symbol.
 
 Sample input and derotated output
@@ -204,8 +205,8 @@ Sample input and derotated output
 The sample port accepts a beat at most once every four cycles, which is twice
 the nominal rate. Every accepted beat gives one output beat, in order, with
 none lost or repeated. While ``m_axis_derot_tready`` is high, the output beat
-comes a fixed number of cycles after its input beat was accepted, at most 12
-(figure ``derotator_latency``). When ``m_axis_derot_tready`` is low, the block
+is transferred exactly 11 edges after the edge that accepted its input beat,
+against a limit of 12 (figure ``derotator_latency``). When ``m_axis_derot_tready`` is low, the block
 holds the waiting beat and keeps up to four more in its skid buffer.
 ``s_axis_sample_tready`` falls before a beat would be lost, and the stream
 then resumes in order.
@@ -324,7 +325,8 @@ OKAY. Bits not listed read as zero. ``wstrb`` selects the bytes written.
      - RO
      - 15:0
      - 0
-     - pairs fitted since reset, wrapping
+     - pairs fitted since reset, wrapping, including pairs with no valid
+       cluster and pairs fitted while ``TRACK_ENABLE`` is 0
    * - 0x048
      - ``SYMBOL_COUNT``
      - RO

@@ -188,7 +188,9 @@ For each tap ``t`` of window ``X`` and each antenna::
 and ``phiX = angle(z)``. The sequence is ``A`` with no strip (``m1 = m2 = 0``),
 then ``ITERATIONS`` times ``B`` stripped of ``A`` and ``A`` stripped of ``B``.
 The phases of the last two steps are the results. A cluster that is not valid
-is not estimated, and then nothing is stripped.
+is not estimated, its phase reads 0, and nothing is stripped from the other.
+A pair with no valid cluster still counts in ``PAIR_COUNT`` and updates the
+cluster registers, and both loops hold.
 
 ``angle(x, y)`` is a CORDIC in vectoring mode:
 
@@ -243,8 +245,11 @@ Pairing
 ``s_axis_pilot_tuser`` carries the slot number (bits 11:4) and the symbol
 index within the slot (bits 3:0), taken from the first beat of a symbol. A
 valid symbol completes a pair when the symbol that arrived just before it was
-valid, had the same slot number, had a symbol index four lower, and ended no
-more than ``PAIR_TIMEOUT`` cycles before it. A symbol that is invalid, or is
+valid, had the same slot number, had a symbol index four lower, and its
+``tlast`` was accepted no more than ``PAIR_TIMEOUT`` cycles before this
+symbol's ``tlast``. A symbol that completes a pair never opens the next one,
+so symbols 4, 8 and 12 of one slot give one pair. The profile holds the sum of
+one pair only. A symbol that is invalid, or is
 not the partner of the one before it, ends the pending first symbol. Pairs are
 never formed across slots, which would alias above 1.4 kHz, and the timeout,
 far shorter than the 10 ms frame, keeps the same slot number of two frames

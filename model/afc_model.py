@@ -345,8 +345,10 @@ class Afc:
         self.phases = 0
         self.last = None
 
-    def bist(self):
+    def bist(self, abandoned=False):
         self.previous = None
+        if abandoned:
+            self.dropped_symbols = (self.dropped_symbols + 1) & 0xFFFF
 
     def receive(self, symbol):
         """Ingest one symbol. Returns the pair record when it completes a pair."""

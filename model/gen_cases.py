@@ -20,6 +20,7 @@ CMD_IDLE = 2
 CMD_WAIT_PAIRS = 3
 CMD_BIST = 4
 CMD_WAIT_SYMBOLS = 5
+CMD_STRESS = 6
 CMD_END = 15
 
 MAX_STIM = 65536
@@ -28,6 +29,10 @@ MAX_EXPECT = 64
 
 BIST_SPLIT = 400
 BIST_SETTLE = 5000
+
+# A TRS pair is 17,536 samples (140,288 clk cycles) apart, far more than one symbol's
+# correlation at any LANES value, so this gap lets the lanes finish the first symbol.
+PAIR_GAP = 74000
 ERRORS_TIMEOUT = 100000
 FRAME_GAP = 150000
 ERRORS_THRESHOLD = 1000000
@@ -80,9 +85,12 @@ class Case:
         result = self.afc.receive(symbol)
         if result is not None:
             self.pairs.append(result)
-            self.expect.append(self.expect_word(result))
             if wait:
+                self.expect.append(self.expect_word(result))
                 self.command(CMD_WAIT_PAIRS, result["pair_count"])
+            else:
+                # Later symbols may be counted before the pair shows, so the count is left unchecked
+                self.expect.append(self.expect_word(dict(result, valid_symbols=0)))
         return result
 
     def send_with_bist(self, symbol):
@@ -92,7 +100,7 @@ class Case:
         self.idle(BIST_SETTLE)
         self.beats(symbol, BIST_SPLIT, PILOTS, True)
         self.symbols += 1
-        self.afc.bist()
+        self.afc.bist(abandoned=True)
 
     def wait_symbols(self):
         count = self.afc.dropped_symbols << 16 | self.afc.valid_symbols
@@ -135,12 +143,20 @@ def workload():
     rng = np.random.default_rng(101)
     sites = two_sites(rng, delay_high=24.3, delay_low=37.6)
 
-    for slot in range(3):
-        case.send(trs_symbol(sites, slot, 4, rng))
+    # Spaced pairs for the symbol time
+    for slot in range(2):
+        case.send(trs_symbol(sites, slot, 4, rng), wait=False)
+        case.idle(PAIR_GAP)
         case.send(trs_symbol(sites, slot, 8, rng))
+
+    # Back-to-back symbols: ingest, lanes, fitter and derotators all run at once
+    case.command(CMD_STRESS)
+    for slot in range(2, 4):
+        case.send(trs_symbol(sites, slot, 4, rng), wait=False)
+        case.send(trs_symbol(sites, slot, 8, rng), wait=False)
     case.wait_symbols()
 
-    check(len(case.pairs) == 3, "workload needs three pairs")
+    check(len(case.pairs) == 4, "workload needs four pairs")
     for result in case.pairs:
         check(result["windows"] >> 16 & 7 == 3, "workload clusters must both be valid")
     return case

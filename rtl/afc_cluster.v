@@ -134,7 +134,7 @@ module afc_cluster (
                         end
                     end
                     SUM_B: begin
-                        // the profile can be rewritten once the last read has been taken by the macro
+                        // The profile can be rewritten once the macro has taken the last read.
                         if (c_rd_en && c_rd_addr == last_tap)
                             profile_release <= 1'b1;
                         if (pass_done)
@@ -176,7 +176,7 @@ module afc_cluster (
                     tap_b <= entry_tap;
                     found <= 1'b1;
                 end
-                // no clamp needed: at most 15 entries below 2^28 always fit in 32 bits
+                // No clamp is needed because 15 entries below 2^28 always fit in 32 bits.
                 if (entry_valid && !outside_a)
                     sum_a <= sum_a + {4'd0, entry_power};
                 if (pass_done)

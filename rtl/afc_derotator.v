@@ -45,7 +45,7 @@ module afc_derotator (
         if (!rst_n) begin
             occupancy <= 3'd0;
             holdoff <= 1'b0;
-            s_tready <= 1'b0;
+            s_tready <= 1'b1;
         end else begin
             occupancy <= occupancy + {2'd0, accepted} - {2'd0, transfer};
             holdoff <= accepted;

@@ -350,6 +350,8 @@ logic [11:0] pending_tuser;
 longint pending_end;
 longint pair_timeout = 32'h40000;
 longint predicted_pair_end [$];   // tlast accept of the second symbol of each pair
+bit     pair_timed [$];           // pair counts towards symbol_cycles
+bit     symbol_cycles_on = 1'b1;
 longint symbol_end_cycles [$];    // tlast accept of every complete valid symbol
 
 always @(posedge clk) begin
@@ -375,6 +377,7 @@ always @(posedge clk) begin
                             && pending_tuser[3:0] < 4'd12
                             && symbol_first_cycle - pending_end <= pair_timeout) begin
                         predicted_pair_end.push_back(cycle);
+                        pair_timed.push_back(symbol_cycles_on);
                         pending_valid = 1'b0;
                     end else begin
                         pending_valid = 1'b1;
@@ -395,6 +398,8 @@ task automatic pilot_restart();
     discard_abandoned = 1'b0;
     pending_valid = 1'b0;
     predicted_pair_end.delete();
+    pair_timed.delete();
+    symbol_cycles_on = 1'b1;
     symbol_end_cycles.delete();
     pilot_accept_cycles.delete();
 endtask

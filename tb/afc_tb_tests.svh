@@ -6,8 +6,11 @@ task automatic first_pilot_edge(output int edge_number);
     while (edge_number < 40) begin
         clk_tick();
         edge_number++;
-        if (pilot_tvalid && s_pilot_tready)
+        if (pilot_tvalid && s_pilot_tready) begin
+            pilot_tvalid <= 1'b0;
+            pilot_tlast <= 1'b0;
             return;
+        end
     end
 endtask
 
@@ -186,7 +189,6 @@ task automatic test_resets();
     axil_write(REG_WINDOW_HALF, reg_table[4].reset);
 
     // traffic up to the first pair
-    derot_restart();
     pilot_restart();
     expect_words();
     latency_fixed_check = 1'b1;
@@ -326,7 +328,6 @@ task automatic test_resets();
     axil_write(REG_WINDOW_HALF, reg_table[4].reset);
     check_rw_at_reset("RW register after all resets");
 
-    derot_restart();
     pilot_restart();
     poll_restart();
     expect_words();

@@ -1,0 +1,227 @@
+Corvallis-AFC verification
+==========================
+
+The top-level testbench is ``tb/corvallis_afc_tb.sv`` (module
+``corvallis_afc_tb``) with the include files ``tb/afc_tb_*.svh``. It is written
+from the specification and the interface specification only. It drives the
+ports of one ``corvallis_afc`` instance (``dut``), never looks inside it and
+checks everything through the streams, the AXI4-Lite port and the TAP.
+
+Build and runs
+--------------
+
+The bench is built once, from the repository root::
+
+    verilator --binary --timing -j 4 --top-module corvallis_afc_tb -Wno-fatal \
+        tb/corvallis_afc_tb.sv rtl/*.v tb/models/*.v \
+        $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+        -Mdir build/tb/obj
+
+The standard-cell file is needed because ``afc_clock_gate`` instantiates the
+kit clock gate. Every run appends ``+period_ns=1.017253``. We give each run
+``+verilator+rand+reset+2`` so that every flop without a reset starts random,
+which is the two-state stand-in for X from reset. A run passes when its last
+line is ``BENCH PASS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - plusargs
+     - case
+   * - workload
+     - ``+test=workload +seed=1``
+     - ``tests/cases/workload``
+   * - converge
+     - ``+test=converge +seed=2``
+     - ``tests/cases/converge``
+   * - errors
+     - ``+test=errors +seed=3``
+     - ``tests/cases/errors``
+   * - bist
+     - ``+test=bist +seed=4``
+     - ``tests/cases/bist_mid``
+   * - resets
+     - ``+test=resets +seed=5``
+     - first pair of ``tests/cases/workload``
+   * - backpressure
+     - ``+test=backpressure +seed=6``
+     - none, samples only
+   * - tap
+     - ``+test=tap +seed=7``
+     - none
+
+How the bench works
+-------------------
+
+``clk`` is generated from ``+period_ns``. ``aclk`` is toggled by the same
+process on every rising edge of ``clk``, so its rising edges coincide with
+every other ``clk`` rising edge. ``tck`` runs at 20 ns with its own phase.
+Bench processes drive one picosecond after an edge and read the design's
+outputs from copies taken just before the edge. Verilator lets a nonblocking
+write from a resumed process reach the design on the same edge, so we never
+drive on the edge itself.
+
+A case run does the following:
+
+- asserts all three resets, writes ``config.hex`` over AXI4-Lite and starts
+  the pilot stream from ``stim.hex``
+- runs random sample beats, one every 8 cycles on average, with jitter
+- polls ``PAIR_COUNT``, ``FREQ0``, ``FREQ1``, ``SYMBOL_COUNT`` and ``STATUS``
+  without a break, and on every new pair reads ``WINDOWS``, ``POWER_A``,
+  ``POWER_B``, ``PHASES``, ``FREQ0/1``, ``SYMBOL_COUNT`` and ``PAIR_COUNT`` and
+  compares them with the pair's row of ``expect.hex``
+- checks every derotated beat against its own derotator model
+- prints the figures and ``BENCH PASS``
+
+The valid count of ``SYMBOL_COUNT`` is compared only where ``expect.hex`` gives
+a non-zero value. ``sine_table.hex`` is checked against the table formula when
+it is loaded.
+
+Derotator check
+~~~~~~~~~~~~~~~
+
+The expected NCO words are the ``FREQ0`` and ``FREQ1`` columns of
+``expect.hex``, in order. A poll tells when each new word appeared in the
+register, but only to within a few beats, so the checker keeps a set of
+hypotheses per NCO. Each hypothesis is a phase and the number of word changes
+applied. On every beat the hypotheses whose output differs are dropped, and
+the survivors advance by the old word and, inside the poll window of the next
+change, also by the new word. A beat that matches no hypothesis fails the run.
+Once a change is more than 24 cycles past the poll that first showed it, the
+old word is no longer allowed. A change is placed on one beat when only one
+hypothesis is left. The bench prints that beat. A small change can stay
+ambiguous for thousands of beats because the sine table only resolves 2^22 of
+phase, and such a change is reported as unresolved.
+
+Output beats are checked a little behind the stream, once a poll has covered
+their accept cycle. Order, loss and repetition follow from matching each
+output beat with the oldest accepted input beat.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - measured from
+     - to
+     - limit
+   * - ``symbol_cycles``
+     - accept of the ``tlast`` of the second symbol of a pair
+     - the ``PAIR_COUNT`` read that shows the pair
+     - 140,000
+   * - ``derotator_latency``
+     - accept edge of a sample beat
+     - its output edge, counted only if ``tready`` was high throughout
+     - 12
+   * - ``bist_cycles``
+     - rising ``tck`` edge into Update-DR that sets ``MBIST_START``
+     - the ``STATUS`` read that shows done
+     - 50,000
+   * - ``window_start_ns``, ``window_end_ns``
+     - the last 500 to 40 cycles before a pair is seen, cut to a burst of pilot
+       beats while a complete symbol waits for the lanes
+     -
+     -
+
+``symbol_cycles`` includes the poll delay, so it bounds the specified figure
+from above. It is taken only over pairs whose first symbol has been correlated
+before the second arrives, as it is with the real 140,288-cycle spacing of a
+pair. The workload case sends its first two pairs that way. A stim command 6
+then ends the timed part, and the pairs after it come back to back, so that a
+complete symbol waits for the lanes while the fitter runs (the power window).
+It fails on ``derotator_latency`` over 12 and ``bist_cycles`` over
+50,000, which the interface specification requires. The bench predicts
+which symbols pair from ``tuser``, the beat count, ``PAIR_TIMEOUT`` and BIST,
+using the time from the end of the first symbol to the first beat of the
+second.
+
+Coverage
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requirement or finding
+     - run
+     - how it is checked
+   * - R1 ``aclk`` phase
+     - every run
+     - bench divider toggles ``aclk`` in the same step as the ``clk`` edge
+   * - R2 reset gating of ready and valid
+     - resets, every run
+     - every ready and valid output is low 1 ps after each reset edge and at
+       every edge while its reset is low, no handshake completes then, the
+       first transfer is taken on exactly the fifth edge after release
+   * - R4 BIST in mid-traffic, then checked traffic
+     - bist
+     - later pairs against ``expect.hex``, pilot port held off while
+       ``STATUS`` shows running, samples keep flowing with both words frozen
+   * - R4 no X on outputs from reset
+     - every run
+     - ``$isunknown`` on all outputs after reset, random initial state
+   * - R5 one cluster absent, overlap, swapped delay order
+     - errors
+     - ``WINDOWS``, powers and phases against ``expect.hex``
+   * - R6 loops settle on opposite Dopplers
+     - converge
+     - ten pairs of ``FREQ0/1`` against ``expect.hex``
+   * - R7 pairs only within one slot
+     - errors
+     - pair count and registers against ``expect.hex``
+   * - R8 output back-pressure order, no loss, no repeat
+     - backpressure
+     - random and long stalls, stalls from each phase of the 4-cycle input
+       spacing, input held off during a long stall, output held stable
+   * - BIST mid-symbol discards the rest of the symbol
+     - bist
+     - remaining beats accepted, later pairs match
+   * - four-beat skid at every phase
+     - backpressure
+     - stalls started 0 to 3 cycles after an input accept
+   * - nearest-frequency matching
+     - errors, converge
+     - ``FREQ0/1`` per pair
+   * - cross-frame pairs rejected by the timeout
+     - errors
+     - ``PAIR_TIMEOUT`` set by ``config.hex``, pair count and ``SYMBOL_COUNT``
+   * - sample port rate
+     - every run
+     - accepts at least four cycles apart
+   * - ``rst_n`` alone
+     - resets
+     - RO registers to reset values, RW registers kept, RW write during reset
+       kept, RO reads during reset return reset values
+   * - ``axil_rst_n`` alone
+     - resets
+     - in each part of a read and a write and at each ``aclk``/``clk`` phase,
+       RW registers back to reset values, ``FREQ0/1`` and ``PAIR_COUNT`` kept
+   * - ``trst_n`` alone
+     - resets, tap
+     - in the middle of a scan, IR back to ``IDCODE``, clk domain untouched,
+       start bit cleared without stopping BIST
+   * - all resets at their minimum lengths
+     - resets
+     - at power-up and again before a checked pair
+   * - TAP
+     - tap
+     - ``IDCODE`` after ``trst_n`` and after five ``tms``-high cycles, BYPASS
+       and the twelve unused codes, Capture-IR 0001, ``tdo_en`` in the shift
+       states, ``MBIST_START`` and ``MBIST_STATUS``, a start during BIST ignored
+   * - register file
+     - tap
+     - reset values, byte strobes, RO writes ignored, unmapped addresses, both
+       write orders, read and write on one edge, ``bready`` and ``rready`` held
+       low
+
+Not checked
+-----------
+
+- Scan (``scan_en`` and ``test_mode`` stay 0).
+- A run with ``axil_rst_n`` low while the ``clk`` domain uses the reset values
+  of the RW registers, which has no effect visible at the ports within a short
+  run.
+- ``MBIST_FAIL`` with a real memory fault, because the macro models cannot
+  be made to fail from the ports.

@@ -1,0 +1,82 @@
+# Corvallis-AFC
+
+Corvallis-AFC is the dual-Doppler frequency tracker of a 5G handset modem. On a
+high-speed-train single-frequency network the tracking pilots reach the handset
+from two sites with opposite Doppler. The block correlates the TRS pilots of
+four receive antennas into a 64-tap delay profile, splits it into two delay
+clusters, fits one frequency per cluster and steers two frequency-locked loops.
+Each loop drives an NCO derotator on the 122.88 Msps sample stream ahead of
+channel estimation. It is one flat block on ASAP7 at 983.04 MHz, with ten SRAM
+macros, full scan, memory BIST and an IEEE 1149.1 TAP.
+
+![placed layout](runs/place_l3.png)
+
+The design is not signed off. It has been taken through detailed placement;
+clock trees, routing, GDS and the sign-off run in every mode are still open.
+
+## Targets and results
+
+Figures come from the runs named, on the commit given under Status.
+
+| target | limit | result | run |
+|---|---|---|---|
+| core clock `clk` | 983.04 MHz (1.017253 ns) | FIGURES_PLACE_WNS | place-l3 |
+| symbol time (`symbol_cycles`) | at most 140,000 cycles | FIGURE_SYMBOL | bench |
+| derotator latency (`derotator_latency`) | at most 12 cycles | FIGURE_LATENCY | bench |
+| BIST on all ten macros (`bist_cycles`) | at most 50,000 cycles | FIGURE_BIST | bench |
+| correlator lanes | 3 to 6 | 3 | synth-l3 |
+| synthesized cells | at most 150,000 (1.5 x 100,000) | 117,077 | synth-l3 |
+| starting utilization | 52% | FIGURE_UTIL | place-l3 |
+| aspect ratio | 1.5:1 | 1.5 (281.9 x 187.9 um core) | place-l3 |
+| SLVT share | at most 25% of cells | FIGURE_SLVT | place-l3 |
+| scan chains | 16, lengths within 2% | not stitched yet | |
+| hold buffers | under 8% of cell area | not run (no clock tree yet) | |
+| static IR drop | under 2.4% at full-load power | not run | |
+| setup and hold in func, shift, capture and bist | no violation | not run (no routed database) | |
+
+## Status
+
+The figures above are from commit FIGURES_COMMIT.
+
+Closed:
+- specification, interface specification and review table (`doc/`)
+- bit-accurate reference model and the generated test cases
+- RTL of every unit at full size, `LANES` = 3
+- self-checking testbench with seven runs, passing on the RTL
+- constraints for the four modes and the flow through detailed placement
+
+Open:
+- scan chain stitching, clock trees, routing, GDS and the full sign-off run
+- the placed setup slack at the slow corner (see `runs/`)
+- mutants, coverage and gate-level runs (listed in `signoff/pending`)
+
+## Use
+
+The tools are the ones installed on the machine: OpenROAD-flow-scripts
+(`$FLOW_HOME`) with the ASAP7 platform, OpenROAD, Yosys, Verilator, Icarus
+Verilog, KLayout and Python 3 with NumPy. Sign-off is the installed `signoff`
+command, which the project needs and does not contain.
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: design list, model self-check, four-state check, `signoff` lock, design, bench and mutants, the flow through global placement with its constraint and floorplan checks, and `signoff --early` on the placed database |
+| `make synth`, `make floorplan`, `make place` | the flow stages, each writing `build/flow/STAGE.odb` |
+| `make cases` | writes the test cases from the reference model |
+| `make lanes` | the testbench at `LANES` 3, 4, 5 and 6 against the model |
+| `make xcheck` | four-state simulation in Icarus, no unknown control output after reset |
+
+`THREADS` (default 8) pins the thread count, so runs repeat exactly.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | the Verilog RTL, one module per file |
+| `tb/` | the top-level testbench and the macro simulation models |
+| `model/` | the reference model and the case generator |
+| `tests/cases/` | generated test cases |
+| `flow/` | synthesis settings, flow stages and the SDC of every mode |
+| `scripts/` | the project's own checks |
+| `signoff/` | sign-off configuration, locked limits and open items |
+| `doc/` | specification, interface, review table and verification plan |
+| `runs/` | run table and run records |
