@@ -10,10 +10,18 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 # The scan flops have no asynchronous reset, so only DFFHQN flops are swapped, each for the SDFH of the same
 # drive and threshold. Both keep D, CLK and QN. SE goes to scan_en, and SI is tied to the flop's own D net
 # until the chains are stitched after global placement, which costs no tie cells and keeps shift paths real.
+# The TAP must run while the chains shift, and a synchronizer stage must never take scan data.
+set unscanned {^(u_tap|u_core_reset|u_axil_reset|u_bist_start_sync)/}
+
 set swapped 0
+set kept 0
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
     if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(\w+)$} $name -> drive flavor]} continue
+    if {[regexp $unscanned [$inst getName]]} {
+        incr kept
+        continue
+    }
     set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$flavor]
     set instance_name [$inst getName]
     set connections {}
@@ -33,6 +41,6 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 global_connect
-puts "Scan: $swapped flops swapped"
+puts "Scan: $swapped flops swapped, $kept kept off the chains"
 
 write_db $build/scan.odb

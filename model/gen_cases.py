@@ -168,6 +168,10 @@ def converge():
     # Integral gain 1 and proportional gain 1/16 place both loop poles below 0.3, so the
     # loops settle within three pairs and the rest of the case shows that they hold.
     case.write_register("LOOP_GAIN", 0x004)
+
+    # Taps twice the reset scale take the fitter's sums over 2^29, where the CORDIC input
+    # is shifted by eight bits and more.
+    case.write_register("TAP_SHIFT", 11)
     rng = np.random.default_rng(202)
     sites = two_sites(rng, delay_high=24.0, delay_low=37.6)
 
@@ -250,8 +254,16 @@ def errors():
 
 def bist_mid():
     case = Case("bist_mid")
+
+    # Full span at the natural 10.2 ns tap spacing, so every pilot word of both banks
+    # reaches a tap. Sites 10 taps either side of the origin lie on the natural grid,
+    # whose taps are 80 / 1024 of a reset-grid tap apart.
+    case.write_register("TAP_STEP", 80)
+    case.write_register("PILOT_SPAN", 819)
+    case.write_register("TAP_SHIFT", 16)
     rng = np.random.default_rng(404)
-    sites = two_sites(rng, delay_high=24.0, delay_low=37.6)
+    natural_tap = 80 / 1024
+    sites = two_sites(rng, delay_high=32 - 10 * natural_tap, delay_low=32 + 10 * natural_tap)
 
     case.send(trs_symbol(sites, 0, 4, rng))
     case.send_with_bist(trs_symbol(sites, 0, 8, rng))

@@ -32,3 +32,10 @@ model = ["tb/models/fakeram_256x128.v"]
 [[macro]]
 name = "fakeram7_64x28"
 model = ["tb/models/fakeram7_64x28.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and the 16 chains are inserted after synthesis; scan_en and test_mode are 0 in functional use"

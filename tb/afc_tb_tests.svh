@@ -459,6 +459,12 @@ task automatic check_register_file();
         axil_expect(REG_POWER_THRESHOLD, 32'h1357_9BD0 + order, $sformatf("write order %0d", order));
     end
 
+    // data ahead of its address leaves the register written last alone
+    axil_write(REG_LOOP_GAIN, 32'h0000_0305, 4'hF, 0);
+    axil_write(REG_POWER_THRESHOLD, 32'h0000_0A0A, 4'hF, 2);
+    axil_expect(REG_LOOP_GAIN, 32'h0000_0305, "register written before a data-first write");
+    axil_expect(REG_POWER_THRESHOLD, 32'h0000_0A0A, "data-first write");
+
     // back-pressure on bready and rready
     axil_response_delay = 5;
     axil_write(REG_TAP_STEP, 32'h0000_1234);
