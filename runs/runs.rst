@@ -1,0 +1,52 @@
+Runs
+====
+
+One row for each run of the flow that decided something. Timing is at the
+slow corner (SS, 0.63 V, 100 C) with 5% derates and the SDC's uncertainty, on
+placement parasitics, as the flow's report gives it. Hold, overflow and DRC
+wait for the clock tree and routing. The records beside this table give the
+cause and fix of each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - clk WNS (ps)
+     - clk TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - synth-l4
+     - tree before 99b0647
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 15,605
+     - synth_size
+   * - synth-l3
+     - tree before 99b0647
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 13,891
+     - synth_size
+   * - place-l3-a
+     - 99b0647
+     - global placement
+     - -2255.0
+     - -6,820.7
+     - not run
+     - not run
+     - not run
+     - 15,394
+     - place_scan_en
