@@ -7,6 +7,13 @@ read_constraints [expr {[info exists ::env(SDC)] ? $::env(SDC) : "$flow_dir/sdc/
 set_parasitics
 estimate_parasitics -placement
 
+# OpenSTA passes no edge through an ICG whose SE is held at 1, as in shift mode, and leaves the gated
+# registers unclocked. Sign-off times them through the gate, so this session declares the gated clock too.
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    set output [get_pins -of_objects $gate -filter "direction == output"]
+    create_generated_clock -name [get_full_name $gate]_gclk -source [get_ports clk] -divide_by 1 $output
+}
+
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
 set findings [string trim [sta::redirect_string_end]]

@@ -27,4 +27,5 @@ while not layers.at_end():
     node.visible = any(key in node.source.upper() or key in node.name.upper() for key in shown) or node.source.startswith("*")
     layers.next()
 
-view.save_image(png_file, 1600, 1100)
+size = (int(globals().get("width", 1600)), int(globals().get("height", 1100)))
+view.save_image(png_file, *size)

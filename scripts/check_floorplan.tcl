@@ -335,20 +335,33 @@ report m7.straps [expr {$straps > 0 && $straps_in_bands == 0}] "$straps M7 strap
 
 # SCAN CHAINS
 # Chains run from scan_in[i] through SI and QN of each flop to scan_out[i]. Before stitching every SI is tied
-# to its own flop's D net.
-set tied 0
+# to its own flop's D net, which the resizer may have buffered since, so a flop counts as stitched only when
+# its SI is driven by a scan port, a scan flop's output or a lockup latch.
+proc stitched {si} {
+    set net [$si getNet]
+    if {$net eq "NULL"} { return 0 }
+    foreach term [$net getBTerms] {
+        if {[string match scan_in* [$term getName]]} { return 1 }
+    }
+    foreach term [$net getITerms] {
+        if {![$term isOutputSignal]} continue
+        set master [[$term getInst] getMaster]
+        if {[string match SDF* [$master getName]] || [string match DLL* [$master getName]]} { return 1 }
+    }
+    return 0
+}
+set linked 0
 set scan_flops 0
 foreach inst [$block getInsts] {
     set si [$inst findITerm SI]
     if {$si eq "NULL"} continue
     incr scan_flops
-    set net [$si getNet]
-    if {$net eq "NULL" || $net eq [[$inst findITerm D] getNet]} { incr tied }
+    incr linked [stitched $si]
 }
 if {$scan_flops == 0} {
     report scan.chains 0 "no scan flops"
-} elseif {$tied == $scan_flops} {
-    report scan.chains na "chains not stitched yet: all $scan_flops SI pins tied to their own D"
+} elseif {$linked == 0} {
+    report scan.chains na "chains not stitched yet: none of the $scan_flops SI pins is driven by a chain"
 } else {
     set lengths {}
     for {set chain 0} {$chain < $want_chains} {incr chain} {

@@ -4,8 +4,8 @@ create_clock -name aclk -period $aclk_period [get_ports aclk]
 create_clock -name tck -period 20000 [get_ports tck]
 
 set_clock_uncertainty -hold 8 [get_clocks {clk aclk tck}]
-set_clock_uncertainty -setup 30.518 [get_clocks clk]
-set_clock_uncertainty -setup 61.035 [get_clocks aclk]
+set_clock_uncertainty -setup [expr {0.03 * $clk_period}] [get_clocks clk]
+set_clock_uncertainty -setup [expr {0.03 * $aclk_period}] [get_clocks aclk]
 set_clock_uncertainty -setup 600 [get_clocks tck]
 
 # PORT DRIVE AND LOAD
