@@ -50,3 +50,13 @@ cause and fix of each.
      - not run
      - 15,394
      - place_scan_en
+   * - place-l3-b
+     - e33a0dc
+     - global placement (detailed placement failed)
+     - -100.4
+     - -6.8
+     - not run
+     - not run
+     - not run
+     - 15,155
+     - place_timing

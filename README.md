@@ -9,10 +9,11 @@ Each loop drives an NCO derotator on the 122.88 Msps sample stream ahead of
 channel estimation. It is one flat block on ASAP7 at 983.04 MHz, with ten SRAM
 macros, full scan, memory BIST and an IEEE 1149.1 TAP.
 
-![placed layout](runs/place_l3.png)
+![globally placed layout, macro row along the north edge](runs/place_l3.png)
 
-The design is not signed off. It has been taken through detailed placement;
-clock trees, routing, GDS and the sign-off run in every mode are still open.
+The design is not signed off. It has been taken through global placement.
+Detailed placement fails in the macro channels, and the clock trees, routing,
+GDS and the sign-off run in every mode are still open.
 
 ## Targets and results
 
@@ -20,15 +21,15 @@ Figures come from the runs named, on the commit given under Status.
 
 | target | limit | result | run |
 |---|---|---|---|
-| core clock `clk` | 983.04 MHz (1.017253 ns) | FIGURES_PLACE_WNS | place-l3 |
-| symbol time (`symbol_cycles`) | at most 140,000 cycles | FIGURE_SYMBOL | bench |
-| derotator latency (`derotator_latency`) | at most 12 cycles | FIGURE_LATENCY | bench |
-| BIST on all ten macros (`bist_cycles`) | at most 50,000 cycles | FIGURE_BIST | bench |
+| core clock `clk` | 983.04 MHz (1.017253 ns) | WNS -100.4 ps at global placement, 205 failing endpoints | place-l3-b |
+| symbol time (`symbol_cycles`) | at most 140,000 cycles | 73,024 | bench, workload |
+| derotator latency (`derotator_latency`) | at most 12 cycles | 11 | bench, every run |
+| BIST on all ten macros (`bist_cycles`) | at most 50,000 cycles | 5,147 on the RTL; final netlist not run | bench, bist |
 | correlator lanes | 3 to 6 | 3 | synth-l3 |
 | synthesized cells | at most 150,000 (1.5 x 100,000) | 117,077 | synth-l3 |
-| starting utilization | 52% | FIGURE_UTIL | place-l3 |
-| aspect ratio | 1.5:1 | 1.5 (281.9 x 187.9 um core) | place-l3 |
-| SLVT share | at most 25% of cells | FIGURE_SLVT | place-l3 |
+| starting utilization | 52% | 51.7% after taps | place-l3-b |
+| aspect ratio | 1.5:1 | 1.5 (281.9 x 187.9 um core) | place-l3-b |
+| SLVT share | at most 25% of cells | 19.9% of the cell area (by area, not count) | place-l3-b |
 | scan chains | 16, lengths within 2% | not stitched yet | |
 | hold buffers | under 8% of cell area | not run (no clock tree yet) | |
 | static IR drop | under 2.4% at full-load power | not run | |
@@ -36,19 +37,22 @@ Figures come from the runs named, on the commit given under Status.
 
 ## Status
 
-The figures above are from commit FIGURES_COMMIT.
+The placement and bench figures above are from commit e33a0dc, the synthesis counts from the tree just before 99b0647 (see `runs/`).
 
 Closed:
 - specification, interface specification and review table (`doc/`)
 - bit-accurate reference model and the generated test cases
 - RTL of every unit at full size, `LANES` = 3
 - self-checking testbench with seven runs, passing on the RTL
-- constraints for the four modes and the flow through detailed placement
+- constraints for the four modes, checked by `signoff --early` on the placed database
+- the flow through global placement, with its floorplan check
 
 Open:
-- scan chain stitching, clock trees, routing, GDS and the full sign-off run
-- the placed setup slack at the slow corner (see `runs/`)
-- mutants, coverage and gate-level runs (listed in `signoff/pending`)
+- detailed placement, which fails in the crowded macro channels (`runs/place_timing.rst`)
+- setup slack at the slow corner: -100.4 ps at global placement, against the 51 ps (5%) the trial netlist allows
+- mutants: 25 of 30 caught against a bar of 26 (`signoff/pending`)
+- scan chain stitching, clock trees, routing, GDS, the full sign-off run, coverage and gate-level runs
+- the `LANES` script (`make lanes`) has been written but not yet run
 
 ## Use
 
