@@ -42,8 +42,9 @@ of the plan added the cases S1 to S6.
        land in the next slot.
      - high
      - Lanes beyond tap 63 write neither the tap store nor the profile.
-     - the ``LANES`` script runs the testbench at 3, 4, 5 and 6 against the
-       model.
+     - the ``LANES`` script runs the testbench's workload, errors and bist
+       runs at 3, 4, 5 and 6 against the model. The bist case puts its strong
+       site on tap 0 at the natural spacing, where tap 64 differs from tap 0.
    * - R4
      - BIST started mid-symbol left March patterns in every macro, and the
        next fit read them as the previous symbol. After ``rst_n`` the first
@@ -124,8 +125,9 @@ of the plan added the cases S1 to S6.
      - ``TAP_STEP``, ``TAP_ORIGIN`` and ``PILOT_SPAN`` set spacing, origin and
        the pilots used. The reset values give taps 130 ns apart over
        +/-4 us, each as wide as its spacing.
-     - model self-check; testbench cases with fractional delays on both
-       sides of the origin.
+     - model self-check; testbench run ``workload`` with fractional delays
+       on both sides of the origin, and run ``bist`` with the full pilot span
+       at the natural 10.2 ns spacing.
    * - S2
      - ``axil_rst_n`` falling just before an ``aclk`` edge changes the
        configuration flops inside their setup window, and ``clk`` logic reads

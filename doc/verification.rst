@@ -30,25 +30,25 @@ line is ``BENCH PASS``.
      - plusargs
      - case
    * - workload
-     - ``+test=workload +seed=1``
+     - ``+test=workload``
      - ``tests/cases/workload``
    * - converge
-     - ``+test=converge +seed=2``
+     - ``+test=converge``
      - ``tests/cases/converge``
    * - errors
-     - ``+test=errors +seed=3``
+     - ``+test=errors``
      - ``tests/cases/errors``
    * - bist
-     - ``+test=bist +seed=4``
+     - ``+test=bist``
      - ``tests/cases/bist_mid``
    * - resets
-     - ``+test=resets +seed=5``
+     - ``+test=resets``
      - first pair of ``tests/cases/workload``
    * - backpressure
-     - ``+test=backpressure +seed=6``
+     - ``+test=backpressure``
      - none, samples only
    * - tap
-     - ``+test=tap +seed=7``
+     - ``+test=tap``
      - none
 
 How the bench works
@@ -167,7 +167,8 @@ Coverage
      - ``WINDOWS``, powers and phases against ``expect.hex``
    * - R6 loops settle on opposite Dopplers
      - converge
-     - ten pairs of ``FREQ0/1`` against ``expect.hex``
+     - six pairs of ``FREQ0/1`` against ``expect.hex``, the last three within
+       15 Hz of +1200 and -1200 Hz in the model
    * - R7 pairs only within one slot
      - errors
      - pair count and registers against ``expect.hex``
@@ -225,3 +226,52 @@ Not checked
   run.
 - ``MBIST_FAIL`` with a real memory fault, because the macro models cannot
   be made to fail from the ports.
+
+Mutants
+-------
+
+The sign-off draw of 30 mutants over all modules catches 25 (83%, against a
+bar of 85%), and the 20 control mutants pass their bar. Three earlier
+survivors led to better tests: the ``bist`` case now runs the full pilot span
+(a pilot macro that was never read), ``converge`` runs at twice the tap scale
+(the CORDIC's eight-bit normalization), and the ``tap`` run writes data ahead
+of its address (a register rewritten from a stale address). The five that are
+left are listed in the open items with their reasons:
+
+- BIST background polarity stuck, which shows only with a faulty macro
+- bit 1 of a lane's power product stuck at 0, which is equivalent because a
+  value times its own low byte is 0 or 1 modulo 4
+- the fitter clock gate's test pin stuck high, which shows only in test mode
+- the LSB of one fitter partial product, below the CORDIC's resolution in every
+  case so far
+- the profile write enable while the macro port is idle
+
+Own checks
+----------
+
+These scripts stand beside the sign-off command and fail on any miss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - what it checks
+     - seen to fail on
+   * - ``scripts/xcheck.sh``
+     - four-state Icarus simulation with X at start: no control output or
+       ``scan_out`` bit is unknown from 16 cycles after the resets end
+     - a copy of the RTL whose ``m_axis_derot_tvalid`` register had lost its
+       reset (2,000 unknown samples)
+   * - ``scripts/lanes.sh``
+     - the workload, errors and bist runs at ``LANES`` 3, 4, 5 and 6, each
+       against the same model results
+     - a copy of the RTL without the mask on taps beyond 63, at ``LANES`` 5
+       (``FREQ0`` off in the bist run)
+   * - ``flow/check_constraints.tcl``
+     - ``check_setup`` in every mode, and no port left unconstrained
+     - an SDC without the derotated output delays, and one naming a port that
+       does not exist
+   * - ``scripts/check_floorplan.tcl``
+     - utilization, aspect, macro row and orientation, keep-outs, pin sides,
+       layers, supply connections, the M7 reservation and the scan chains
+     - a database with one ping macro turned to R0

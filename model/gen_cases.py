@@ -256,14 +256,16 @@ def bist_mid():
     case = Case("bist_mid")
 
     # Full span at the natural 10.2 ns tap spacing, so every pilot word of both banks
-    # reaches a tap. Sites 10 taps either side of the origin lie on the natural grid,
-    # whose taps are 80 / 1024 of a reset-grid tap apart.
+    # reaches a tap. The sites lie on the natural grid, whose taps are 80 / 1024 of a
+    # reset-grid tap apart. The strong one sits at tap 0, so its peak is the profile
+    # entry that tap 64 would overwrite at LANES 3, 5 and 6, where tap 64 is not
+    # tap 0 again as it is on the reset grid.
     case.write_register("TAP_STEP", 80)
     case.write_register("PILOT_SPAN", 819)
     case.write_register("TAP_SHIFT", 16)
     rng = np.random.default_rng(404)
     natural_tap = 80 / 1024
-    sites = two_sites(rng, delay_high=32 - 10 * natural_tap, delay_low=32 + 10 * natural_tap)
+    sites = two_sites(rng, delay_high=32 - 32 * natural_tap, delay_low=32 - 10 * natural_tap)
 
     case.send(trs_symbol(sites, 0, 4, rng))
     case.send_with_bist(trs_symbol(sites, 0, 8, rng))

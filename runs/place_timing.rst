@@ -53,8 +53,17 @@ pilot read mux, all in the 12 um channels between facing macros. The layout
 picture shows the channels far denser than the logic band, although they
 carry a 60% partial blockage. A channel is 84 um tall, and the legalizer's
 default reach of 74 rows (20 um) does not let an overflowing cell leave it. A
-legalization of the same database with a reach of 1,481 rows had not finished
-after 20 minutes when this record was written.
+legalization of the same database with a reach of 1,481 rows ran for 45
+minutes (HPWL up 31%) and still failed its check:
+
+.. code-block:: text
+
+   [WARNING DPL-0004] Placed in rows check failed (2808).
+   [ERROR DPL-0033] detailed placement checks failed.
+
+The 2,808 cells outside rows are the same count that ``check_placement``
+reports on the global placement itself, so they are cells that the legalizer
+never moved, and their cause is not found yet.
 
 Open for the next run: a lower partial blockage over the channels (or wider
 channels) so that global placement leaves room there, and the lane fix above.

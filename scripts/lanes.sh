@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 test -f "$cells" || { echo "LANES FAIL missing $cells"; exit 1; }
 root=build/lanes
-runs="workload errors"
+runs="workload errors bist"
 
 build_one() {
     lanes=$1
@@ -35,13 +35,13 @@ build_one() {
     done
 }
 
+mkdir -p $root
 status=0
 pids=()
 for lanes in 3 4 5 6; do
     build_one $lanes > "$root.$lanes.out" 2>&1 &
     pids+=($!)
 done
-mkdir -p $root
 for index in 0 1 2 3; do
     wait "${pids[$index]}" || status=1
     cat "$root.$((index + 3)).out"

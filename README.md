@@ -52,7 +52,6 @@ Open:
 - setup slack at the slow corner: -100.4 ps at global placement, against the 51 ps (5%) the trial netlist allows
 - mutants: 25 of 30 caught against a bar of 26 (`signoff/pending`)
 - scan chain stitching, clock trees, routing, GDS, the full sign-off run, coverage and gate-level runs
-- the `LANES` script (`make lanes`) has been written but not yet run
 
 ## Use
 
