@@ -43,7 +43,7 @@ Closed:
 - specification, interface specification and review table (`doc/`)
 - bit-accurate reference model and the generated test cases
 - RTL of every unit at full size, `LANES` = 3
-- self-checking testbench with seven runs, passing on the RTL
+- self-checking testbench with seven runs, passing on the RTL, and its workload, errors and bist runs at `LANES` 3, 4, 5 and 6 (`make lanes`, commit bdd93b7)
 - constraints for the four modes, checked by `signoff --early` on the placed database
 - the flow through global placement, with its floorplan check
 
