@@ -70,6 +70,8 @@ command, which the project needs and does not contain.
 
 `THREADS` (default 8) pins the thread count, so runs repeat exactly.
 
+A clean-checkout run of `make ci` took 51 minutes on the 15-core machine, over the 20 minutes aimed at. Most of it is timing-driven global placement of 118,000 cells (about 35 minutes), which runs beside the sign-off checks.
+
 ## Layout of the repository
 
 | folder | contents |
