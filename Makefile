@@ -17,13 +17,16 @@ MODES       = func shift capture bist
 
 export BUILD THREADS FLOW_HOME
 
-.PHONY: synth floorplan pdn place reports flow-ci check-constraints check-floorplan clean FORCE
+.PHONY: synth floorplan pdn place cts route final reports flow-ci check-constraints check-floorplan clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 pdn: $(BUILD)/pdn.odb
 place: $(BUILD)/detail_place.odb reports
+cts: $(BUILD)/clock_schedule.odb
+route: $(BUILD)/detail_route.odb
+final: $(BUILD)/final.odb
 
 # CONTENT STAMPS
 # Each stamp is rewritten only when the hash of its inputs changes, so that a touched but unchanged file
@@ -53,19 +56,85 @@ $(STAMPS)/pdn.hash: HASH_INPUTS = flow/pdn.tcl $(FLOW_COMMON)
 $(STAMPS)/taps.hash: HASH_INPUTS = flow/taps.tcl $(FLOW_COMMON)
 $(STAMPS)/scan.hash: HASH_INPUTS = flow/scan.tcl $(FLOW_COMMON)
 $(STAMPS)/global_place.hash: HASH_INPUTS = flow/global_place.tcl $(FLOW_COMMON)
+$(STAMPS)/scan_stitch.hash: HASH_INPUTS = flow/scan_stitch.tcl $(FLOW_COMMON)
 $(STAMPS)/detail_place.hash: HASH_INPUTS = flow/detail_place.tcl $(FLOW_COMMON)
+$(STAMPS)/clock_tree.hash: HASH_INPUTS = flow/clock_tree.tcl $(FLOW_COMMON)
+$(STAMPS)/clock_schedule.hash: HASH_INPUTS = flow/clock_schedule.tcl $(FLOW_COMMON)
+$(STAMPS)/global_route.hash: HASH_INPUTS = flow/global_route.tcl $(FLOW_COMMON)
+$(STAMPS)/detail_route.hash: HASH_INPUTS = flow/detail_route.tcl $(FLOW_COMMON)
 
 $(BUILD)/floorplan.odb: $(BUILD)/synth.v $(STAMPS)/floorplan.hash
 $(BUILD)/pdn.odb: $(BUILD)/floorplan.odb $(STAMPS)/pdn.hash
 $(BUILD)/taps.odb: $(BUILD)/pdn.odb $(STAMPS)/taps.hash
 $(BUILD)/scan.odb: $(BUILD)/taps.odb $(STAMPS)/scan.hash
 $(BUILD)/global_place.odb: $(BUILD)/scan.odb $(STAMPS)/global_place.hash
-$(BUILD)/detail_place.odb: $(BUILD)/global_place.odb $(STAMPS)/detail_place.hash
+$(BUILD)/scan_stitch.odb: $(BUILD)/global_place.odb $(STAMPS)/scan_stitch.hash
+$(BUILD)/detail_place.odb: $(BUILD)/scan_stitch.odb $(STAMPS)/detail_place.hash
+$(BUILD)/clock_tree.odb: $(BUILD)/detail_place.odb $(STAMPS)/clock_tree.hash
+$(BUILD)/clock_schedule.odb: $(BUILD)/clock_tree.odb $(STAMPS)/clock_schedule.hash
+$(BUILD)/global_route.odb: $(BUILD)/clock_schedule.odb $(STAMPS)/global_route.hash
+$(BUILD)/detail_route.odb: $(BUILD)/global_route.odb $(STAMPS)/detail_route.hash
+
+# Detailed routing runs alone, so it takes more threads; the count stays pinned, so runs repeat exactly.
+$(BUILD)/detail_route.odb: THREADS = $(ROUTE_THREADS)
+ROUTE_THREADS ?= 12
 
 $(BUILD)/%.odb:
 	@mkdir -p $(BUILD)/logs
 	$(OPENROAD) flow/$*.tcl > $(BUILD)/logs/$*.log 2>&1 || { tail -20 $(BUILD)/logs/$*.log; exit 1; }
-	@grep -h "^Floorplan:\|^Scan:" $(BUILD)/logs/$*.log || true
+	@grep -h "^Floorplan:\|^Scan:\|^Clocks:" $(BUILD)/logs/$*.log || true
+
+# FINISH
+$(STAMPS)/finish.hash: HASH_INPUTS = flow/finish.tcl $(FLOW_COMMON)
+
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final_SS.spef $(BUILD)/final_FF.spef &: \
+        $(BUILD)/detail_route.odb $(STAMPS)/finish.hash
+	@mkdir -p $(BUILD)/logs
+	$(OPENROAD) flow/finish.tcl > $(BUILD)/logs/finish.log 2>&1 || { tail -20 $(BUILD)/logs/finish.log; exit 1; }
+
+$(BUILD)/final.gds: $(BUILD)/final.def flow/gds.sh flow/check_gds.py
+	flow/gds.sh > $(BUILD)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
+	@sed -n '/^via /,/^GDS vias/p' $(BUILD)/logs/gds.log
+
+# HAND-OFF VIEWS
+# Every view is written in an OpenROAD session of its own, with one corner loaded.
+VIEWS   := $(BUILD)/views
+CORNERS := SS FF
+VIEW_FILES := $(VIEWS)/corvallis_afc.lef $(VIEWS)/corvallis_afc.v $(VIEWS)/corvallis_afc.gds $(VIEWS)/common.sdc \
+    $(VIEWS)/scan_chains.txt $(VIEWS)/tap_instructions.rst \
+    $(foreach corner,$(CORNERS),$(VIEWS)/corvallis_afc_$(corner).spef) \
+    $(foreach mode,$(MODES),$(VIEWS)/$(mode).sdc $(foreach corner,$(CORNERS),$(VIEWS)/corvallis_afc_$(mode)_$(corner).lib))
+
+.PHONY: gds views
+gds: $(BUILD)/final.gds
+views: $(VIEW_FILES)
+	scripts/check_views.sh $(VIEWS)
+
+$(VIEWS)/corvallis_afc.lef: $(BUILD)/final.odb flow/abstract.tcl $(FLOW_COMMON)
+	@mkdir -p $(BUILD)/logs $(@D)
+	$(OPENROAD) flow/abstract.tcl > $(BUILD)/logs/abstract.log 2>&1 || { tail -20 $(BUILD)/logs/abstract.log; exit 1; }
+
+$(VIEWS)/corvallis_afc_%.lib: $(BUILD)/final.odb $(BUILD)/final_SS.spef $(BUILD)/final_FF.spef flow/timing_model.tcl \
+        $(wildcard flow/sdc/*.sdc)
+	@mkdir -p $(BUILD)/logs $(@D)
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(OPENROAD) flow/timing_model.tcl \
+	    > $(BUILD)/logs/timing_model_$*.log 2>&1 || { tail -20 $(BUILD)/logs/timing_model_$*.log; exit 1; }
+
+$(VIEWS)/%.sdc: flow/sdc/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+$(VIEWS)/corvallis_afc_%.spef: $(BUILD)/final_%.spef
+	@mkdir -p $(@D)
+	cp $< $@
+$(VIEWS)/corvallis_afc.%: $(BUILD)/final.%
+	@mkdir -p $(@D)
+	cp $< $@
+$(VIEWS)/scan_chains.txt: $(BUILD)/scan_stitch.odb
+	@mkdir -p $(@D)
+	cp $(BUILD)/scan_chains.txt $@
+$(VIEWS)/tap_instructions.rst: doc/tap_instructions.rst
+	@mkdir -p $(@D)
+	cp $< $@
 
 # REPORTS
 reports: $(BUILD)/reports/timing.rpt $(BUILD)/reports/detail_place.png
@@ -88,10 +157,45 @@ check-constraints: $(BUILD)/global_place.odb
 check-floorplan: $(BUILD)/global_place.odb
 	CHECK_DB=$< $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | grep -v "^\[\|^$$"; exit $${PIPESTATUS[0]}
 
-flow-ci: check-constraints check-floorplan
+check-scan: $(BUILD)/scan_stitch.odb
+	CHECK_DB=$< $(OPENROAD) scripts/check_scan.tcl 2>&1 | grep -v "^\[\|^$$"; exit $${PIPESTATUS[0]}
+
+flow-ci: check-constraints check-floorplan check-scan
 
 clean:
 	rm -rf $(BUILD)
+
+# SIGN-OFF
+# The whole flow from a clean checkout, the sign-off command in every mode and corner, then the project's own
+# checks. Every step runs even when an earlier one fails, and any failure fails the target.
+.PHONY: signoff signoff-run check-layout clock-report scan-shift
+signoff:
+	@failed=""; \
+	for step in views signoff-run xcheck check-layout check-scan-final clock-report scan-shift; do \
+	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
+
+signoff-run: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/synth.v
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/full
+
+check-layout: $(BUILD)/final.odb $(BUILD)/taps.odb
+	CHECK_DB=$< $(OPENROAD) scripts/check_layout.tcl 2>&1 | grep -v "^\[\|^$$"; exit $${PIPESTATUS[0]}
+
+check-scan-final: $(BUILD)/final.odb
+	CHECK_DB=$< CHECK_CHAINS=$(BUILD)/scan_chains.txt $(OPENROAD) scripts/check_scan.tcl 2>&1 | grep -v "^\[\|^$$"; \
+	    exit $${PIPESTATUS[0]}
+
+clock-report: $(BUILD)/final.odb $(BUILD)/final_SS.spef $(BUILD)/final_FF.spef
+	@for corner in $(CORNERS); do \
+	    CHECK_DB=$< CORNER=$$corner SPEF=$(BUILD)/final_$$corner.spef $(OPENROAD) scripts/clock_report.tcl \
+	        > $(BUILD)/logs/clock_$$corner.log 2>&1 || { tail -5 $(BUILD)/logs/clock_$$corner.log; exit 1; }; \
+	done
+	@cat $(BUILD)/reports/clock_ss.rpt $(BUILD)/reports/clock_ff.rpt
+
+scan-shift: $(BUILD)/final.v
+	scripts/scan_shift.sh $(BUILD)/final.v $(BUILD)/scan_chains.txt
 
 # VERIFICATION
 SIGNOFF_CONFIG := signoff/corvallis_afc.toml
@@ -128,4 +232,4 @@ early: $(BUILD)/global_place.odb
 ci: design-json model-check xcheck
 	$(MAKE) -j2 --output-sync=target function early SIGNOFF_THREADS=6
 
-early: check-constraints check-floorplan
+early: check-constraints check-floorplan check-scan

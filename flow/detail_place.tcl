@@ -1,13 +1,27 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $build/global_place.odb
+read_db $build/scan_stitch.odb
 read_constraints $flow_dir/sdc/place.sdc
 set_parasitics
 dont_use_cells
 
+# CHANNEL BLOCKAGES
+# The legalizer treats a partial blockage as a full one and cannot place the channel logic, so the channel
+# blockages are taken off once global placement has spread the cells.
+set block [ord::get_db_block]
+foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
 # ELECTRICAL REPAIR
+# Case analysis makes scan_en and test_mode constants, and the resizer leaves constant nets alone, so they are
+# released while slew, capacitance and fanout are repaired. Their fan-out reaches every scan flop.
 estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 
 # SETUP REPAIR

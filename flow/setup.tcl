@@ -6,15 +6,21 @@ source $flow_dir/settings.tcl
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 # LIBRARIES
-foreach vt {L R SL} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}VT_SS_nldm_211120.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}VT_SS_nldm_220122.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}VT_SS_nldm_211120.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}VT_SS_nldm_211120.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
+# Stages that repair hold load the fast corner beside the slow one. The SRAM macros have one view for both.
+if {![info exists analysis_corners]} { set analysis_corners {SS} }
+if {[llength $analysis_corners] > 1} { define_corners {*}$analysis_corners }
+foreach corner $analysis_corners {
+    set corner_option [expr {[llength $analysis_corners] > 1 ? [list -corner $corner] : {}}]
+    foreach vt {L R SL} {
+        read_liberty {*}$corner_option $platform/lib/NLDM/asap7sc7p5t_AO_${vt}VT_${corner}_nldm_211120.lib.gz
+        read_liberty {*}$corner_option $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz
+        read_liberty {*}$corner_option $platform/lib/NLDM/asap7sc7p5t_OA_${vt}VT_${corner}_nldm_211120.lib.gz
+        read_liberty {*}$corner_option $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz
+        read_liberty {*}$corner_option $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+    }
+    read_liberty {*}$corner_option $platform/lib/NLDM/fakeram_256x128.lib
+    read_liberty {*}$corner_option $platform/lib/NLDM/fakeram7_64x28.lib
 }
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
-read_liberty $platform/lib/NLDM/fakeram7_64x28.lib
 
 proc read_physical {} {
     global platform

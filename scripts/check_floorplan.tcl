@@ -391,5 +391,8 @@ if {$scan_flops == 0} {
         "lengths $shortest to $longest, [tcl::mathop::+ {*}$lengths] of $scan_flops flops"
 }
 
+# The layout check sources this file and gives one verdict over both sets of items.
+if {[info exists layout_check]} return
+
 puts [expr {$failures ? "FLOORPLAN CHECK FAILED: $failures checks" : "FLOORPLAN CHECK PASSED"}]
 exit [expr {$failures ? 1 : 0}]

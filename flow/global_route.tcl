@@ -1,0 +1,37 @@
+set analysis_corners {SS FF}
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $build/clock_schedule.odb
+set ::clock_tree_built 1
+read_constraints $flow_dir/sdc/place.sdc
+set_propagated_clock [all_clocks]
+set_parasitics
+dont_use_cells
+
+# SETTINGS
+set min_clock_layer M4
+set route_adjustment 0.25
+set hold_margin 5.0                         ;# ps
+set hold_buffer_percent 8
+
+# LAYERS
+# The adjustment keeps a share of every layer free for the detailed router. The M7 obstructions of the reserved
+# third already take their tracks from the global router's capacity.
+set_routing_layers -signal ${min_signal_layer}-${max_signal_layer} -clock ${min_clock_layer}-${max_signal_layer}
+set_global_routing_layer_adjustment ${min_signal_layer}-${max_signal_layer} $route_adjustment
+
+# ROUTE
+global_route -congestion_iterations 50 -congestion_report_file $build/reports/congestion.rpt -verbose
+
+# REPAIR ON ROUTED PARASITICS
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns $repair_tns -max_passes $repair_passes
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/congestion_incremental.rpt
+
+global_connect
+write_guides $build/global_route.guide
+write_db $build/global_route.odb
