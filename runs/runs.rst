@@ -60,3 +60,13 @@ cause and fix of each.
      - not run
      - 15,155
      - place_timing
+   * - place-l3-c
+     - 0530a4d
+     - detailed placement
+     - +0.8
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 15,327
+     - place_legal

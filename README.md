@@ -9,11 +9,11 @@ Each loop drives an NCO derotator on the 122.88 Msps sample stream ahead of
 channel estimation. It is one flat block on ASAP7 at 983.04 MHz, with ten SRAM
 macros, full scan, memory BIST and an IEEE 1149.1 TAP.
 
-![globally placed layout, macro row along the north edge](runs/place_l3.png)
+![placed layout, macro row along the north edge](runs/place_l3.png)
 
-The design is not signed off. It has been taken through global placement.
-Detailed placement fails in the macro channels, and the clock trees, routing,
-GDS and the sign-off run in every mode are still open.
+The design is not signed off. It has been taken through detailed placement
+with scan chains stitched, and meets the core clock there. The clock trees,
+routing, GDS and the sign-off run in every mode are still open.
 
 ## Targets and results
 
@@ -21,23 +21,23 @@ Figures come from the runs named, on the commit given under Status.
 
 | target | limit | result | run |
 |---|---|---|---|
-| core clock `clk` | 983.04 MHz (1.017253 ns) | WNS -100.4 ps at global placement, 205 failing endpoints | place-l3-b |
+| core clock `clk` | 983.04 MHz (1.017253 ns) | WNS +0.8 ps after detailed placement and repair (ideal clocks) | place-l3-c |
 | symbol time (`symbol_cycles`) | at most 140,000 cycles | 73,024 | bench, workload |
 | derotator latency (`derotator_latency`) | at most 12 cycles | 11 | bench, every run |
 | BIST on all ten macros (`bist_cycles`) | at most 50,000 cycles | 5,147 on the RTL; final netlist not run | bench, bist |
 | correlator lanes | 3 to 6 | 3 | synth-l3 |
 | synthesized cells | at most 150,000 (1.5 x 100,000) | 117,077 | synth-l3 |
-| starting utilization | 52% | 51.7% after taps | place-l3-b |
-| aspect ratio | 1.5:1 | 1.5 (281.9 x 187.9 um core) | place-l3-b |
-| SLVT share | at most 25% of cells | 19.9% of the cell area (by area, not count) | place-l3-b |
-| scan chains | 16, lengths within 2% | not stitched yet | |
+| starting utilization | 52% | 51.7% after taps | place-l3-c |
+| aspect ratio | 1.5:1 | 1.5 (281.9 x 187.9 um core) | place-l3-c |
+| SLVT share | at most 25% of cells | 19.9% of the cell area after placement (count not yet measured) | place-l3-c |
+| scan chains | 16, lengths within 2% | 16 chains of 693 and 694 flops (0.14%), one lockup latch | place-l3-c |
 | hold buffers | under 8% of cell area | not run (no clock tree yet) | |
 | static IR drop | under 2.4% at full-load power | not run | |
 | setup and hold in func, shift, capture and bist | no violation | not run (no routed database) | |
 
 ## Status
 
-The placement and bench figures above are from commit e33a0dc, the synthesis counts from the tree just before 99b0647 (see `runs/`).
+The placement figures above are from the flow of commit 0530a4d, the bench figures from commit e33a0dc, the synthesis counts from the tree just before 99b0647 (see `runs/`).
 
 Closed:
 - specification, interface specification and review table (`doc/`)
@@ -45,13 +45,11 @@ Closed:
 - RTL of every unit at full size, `LANES` = 3
 - self-checking testbench with seven runs, passing on the RTL, and its workload, errors and bist runs at `LANES` 3, 4, 5 and 6 (`make lanes`, commit bdd93b7)
 - constraints for the four modes, checked by `signoff --early` on the placed database
-- the flow through global placement, with its floorplan check
+- the flow through detailed placement, with the floorplan and scan chain checks; placed timing meets `clk` at the slow corner
 
 Open:
-- detailed placement, which fails in the crowded macro channels (`runs/place_timing.rst`)
-- setup slack at the slow corner: -100.4 ps at global placement, against the 51 ps (5%) the trial netlist allows
 - mutants: 25 of 30 caught against a bar of 26 (`signoff/pending`)
-- scan chain stitching, clock trees, routing, GDS, the full sign-off run, coverage and gate-level runs
+- clock trees, routing, GDS, the hand-off views, the full sign-off run, coverage and gate-level runs (the stages and scripts are in the tree, under trial)
 
 ## Use
 
@@ -62,8 +60,10 @@ command, which the project needs and does not contain.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: design list, model self-check, four-state check, `signoff` lock, design, bench and mutants, the flow through global placement with its constraint and floorplan checks, and `signoff --early` on the placed database |
-| `make synth`, `make floorplan`, `make place` | the flow stages, each writing `build/flow/STAGE.odb` |
+| `make ci` | the test command: design list, model self-check, four-state check, `signoff` lock, design, bench and mutants, the flow through global placement and scan stitching with its constraint, floorplan and scan chain checks, and `signoff --early` on the placed database |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow stages, each writing `build/flow/STAGE.odb` |
+| `make gds`, `make views` | the GDS and the hand-off views (abstract, timing models per mode and corner, netlist, SPEF, SDC, scan chains, TAP instructions) in `build/flow/views` |
+| `make signoff` | every stage from a clean checkout, `signoff run` in every mode and corner, and the project's own layout, scan, clock and four-state checks |
 | `make cases` | writes the test cases from the reference model |
 | `make lanes` | the testbench at `LANES` 3, 4, 5 and 6 against the model |
 | `make xcheck` | four-state simulation in Icarus, no unknown control output after reset |
