@@ -222,7 +222,7 @@ lanes:
 SIGNOFF_THREADS ?= $(THREADS)
 
 function:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 early: $(BUILD)/global_place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(BUILD)/global_place.odb --out $(SIGNOFF_OUT)/early

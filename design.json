@@ -77,6 +77,8 @@
       "+test=converge",
       "+test=errors",
       "+test=bist",
+      "+test=limits",
+      "+test=bist_traffic",
       "+test=resets",
       "+test=backpressure",
       "+test=tap"

@@ -422,6 +422,10 @@ after a two-flop synchronizer. To run BIST again, write 0 and then 1.
 ``MBIST_STATUS`` captures done (bit 0), passed (bit 1), running (bit 2) and
 the ten fail flags (bits 12:3). These bits are stable once done is set.
 
+The BIST status that ``STATUS``, ``MBIST_FAIL`` and ``MBIST_STATUS`` read
+follows the controller by one ``clk`` cycle. Running therefore never reads
+high while ``s_axis_pilot_tready`` can still be high.
+
 Memory BIST
 -----------
 

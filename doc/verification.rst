@@ -41,6 +41,12 @@ line is ``BENCH PASS``.
    * - bist
      - ``+test=bist``
      - ``tests/cases/bist_mid``
+   * - limits
+     - ``+test=limits``
+     - ``tests/cases/limits``
+   * - bist_traffic
+     - ``+test=bist_traffic``
+     - none
    * - resets
      - ``+test=resets``
      - first pair of ``tests/cases/workload``
@@ -77,6 +83,31 @@ A case run does the following:
 The valid count of ``SYMBOL_COUNT`` is compared only where ``expect.hex`` gives
 a non-zero value. ``sine_table.hex`` is checked against the table formula when
 it is loaded.
+
+The limits case runs two pairs at the edges of the arithmetic. Its settings are
+``WINDOW_HALF`` 7, ``ITERATIONS`` 15, ``TAP_SHIFT`` 10 and a
+``POWER_THRESHOLD`` of 1,000,000.
+
+- The first pair has one valid cluster on tap 30 at -2500 Hz, whose phase per
+  pair is past a quarter turn, and a weak cluster on tap 62. The single
+  estimate goes to loop 0 on the tie of two zero words, so loop 0 ends below
+  loop 1.
+- The second pair has a site on tap 62 in the third quadrant at both symbols.
+  Every lane saturates at -32768, so both symbols give a tap power of 2^27 and
+  the profile entry saturates at 2^28 - 1. The second cluster is on tap 1, so
+  the windows are cut at both ends, and the higher estimate goes to loop 1.
+- A lone symbol is queued right behind the second pair, so that its first pass
+  runs while the fitter works.
+
+The generator checks each of these conditions in the model and stops if a
+later change loses one.
+
+The bist_traffic run offers a pilot beat on every cycle while the TAP starts
+BIST. It checks the full run as the bist case does, then that the abandoned
+symbol is counted as dropped at its own ``tlast`` and that the next beat starts
+a new symbol. After that it starts BIST 24 more times against back-to-back
+``STATUS`` reads, with the reads and the start request stepped through their
+phases, and ends each start with ``rst_n``.
 
 Derotator check
 ~~~~~~~~~~~~~~~
@@ -159,12 +190,22 @@ Coverage
      - bist
      - later pairs against ``expect.hex``, pilot port held off while
        ``STATUS`` shows running, samples keep flowing with both words frozen
+   * - R4 BIST started under pilot traffic
+     - bist_traffic
+     - no pilot beat accepted on or after the edge of a ``STATUS`` read that
+       shows running, at every phase of the start, abandoned symbol dropped at
+       its ``tlast``
    * - R4 no X on outputs from reset
      - every run
      - ``$isunknown`` on all outputs after reset, random initial state
    * - R5 one cluster absent, overlap, swapped delay order
      - errors
      - ``WINDOWS``, powers and phases against ``expect.hex``
+   * - window edges, saturation and loop order
+     - limits
+     - ``WINDOWS``, powers, phases and ``FREQ0/1`` against ``expect.hex``, with
+       windows cut at taps 0 and 63, saturated taps and profile, a phase past
+       a quarter turn, loop 1 above loop 0
    * - R6 loops settle on opposite Dopplers
      - converge
      - six pairs of ``FREQ0/1`` against ``expect.hex``, the last three within
@@ -206,21 +247,123 @@ Coverage
    * - all resets at their minimum lengths
      - resets
      - at power-up and again before a checked pair
+   * - ``test_mode`` reset bypass
+     - resets
+     - with ``test_mode`` high, ``rst_n`` and ``axil_rst_n`` released with a
+       transfer waiting in each domain, each taken on the first edge
    * - TAP
      - tap
      - ``IDCODE`` after ``trst_n`` and after five ``tms``-high cycles, BYPASS
        and the twelve unused codes, Capture-IR 0001, ``tdo_en`` in the shift
-       states, ``MBIST_START`` and ``MBIST_STATUS``, a start during BIST ignored
+       states, IR and DR scans through Pause-IR and Pause-DR, scans of no
+       bits (Update-IR then selects ``IDCODE``), ``MBIST_START`` and
+       ``MBIST_STATUS``, a start during BIST ignored
    * - register file
      - tap
      - reset values, byte strobes, RO writes ignored, unmapped addresses, both
        write orders, read and write on one edge, ``bready`` and ``rready`` held
        low
 
+Code coverage
+-------------
+
+Code coverage is the sign-off command's own measure over all runs together,
+``signoff run signoff/corvallis_afc.toml --only coverage``. It is part of
+``make function``, so CI checks it on every landing. We set no exclusion.
+The figures below are for all nine runs passing, measured before the start
+trials were added to bist_traffic. The eight runs other than bist_traffic
+alone give 99.5% of lines and 98.4% of branches, because only bist_traffic
+reaches the beat taken on the edge where BIST starts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - seven runs before
+     - nine runs now
+     - bar
+   * - lines
+     - 98.9% (1,581 of 1,599)
+     - 99.5% (1,591 of 1,599)
+     - 90%
+   * - branches
+     - 95.5% (917 of 960)
+     - 98.5% (946 of 960)
+     - 90%
+
+The gain came from these runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - code reached
+   * - tap
+     - Pause-IR, Pause-DR, both Exit2 states and Capture to Exit1 in
+       ``afc_tap`` (14 branches)
+   * - limits
+     - windows cut at tap 63 in ``afc_cluster`` and ``afc_fitter``, lane
+       saturation in ``afc_corr_lane``, profile saturation in
+       ``afc_corr_ctrl``, the fold for a phase past a quarter turn in
+       ``afc_cordic``, loop 1 above loop 0 and a single estimate to loop 0 in
+       ``afc_fitter``
+   * - resets
+     - the ``test_mode`` bypass in ``afc_reset_sync``
+   * - bist_traffic
+     - a beat taken on the edge where BIST starts, in ``afc_pilot_ingest``
+
+Fourteen branches are still not reached. We found no port sequence that
+reaches any of them within the run budget:
+
+- ``afc_fll`` clamp (lines 33 and 34). ``PHASE_GAIN`` limits an estimate to
+  about 2^23, and a stable loop keeps its word near the estimates. Only an
+  unstable ``LOOP_GAIN`` (both shifts 0) grows a word to the 32-bit limit,
+  which takes about twelve pairs (1.7 million cycles).
+- ``afc_corr_ctrl`` second queue entry (lines 92 and 93). It needs a third
+  complete symbol while one is being correlated and one waits, and ingest
+  holds ``tready`` low while both pilot banks are owned.
+- ``afc_corr_ctrl`` ``WB_HOLD`` and the return from a pass to ``READY``
+  (lines 155 and 333 to 337). Both need clustering to hold the profile at the
+  end of the next symbol's first pass. Clustering releases it about 150 cycles
+  after the pair starts, and a pass takes 3,276 cycles.
+- ``afc_fitter`` pair start on an invalid slot (line 520). Both slots of a
+  pair are set valid a cycle before the pair starts. They are cleared only
+  when reused four symbols later, by ``rst_n`` or by BIST, which also stops
+  the fitter.
+- ``afc_fitter`` read held by a lane write (lines 557, 564 and 571). In the
+  limits run the second fit lasts 3,403 cycles at the longest settings, and
+  the queued symbol's first lane writes fall inside it, but on cycles where the
+  fitter does not read. The phase between the two is fixed by the pass
+  length, so the ports cannot move it.
+
+Finding from bist_traffic
+-------------------------
+
+The bist_traffic run failed on the RTL before the last BIST change::
+
+    BENCH FAIL trial 2: pilot beat accepted on edge 7715, where STATUS read BIST running
+
+The BIST controller set its running flag on one ``clk`` edge. The pilot
+``tready`` is a port register loaded from the registered active flag, so it
+fell one edge later, and a beat offered on that edge was accepted while a
+``STATUS`` read accepted on the same edge already showed running. Ingest
+discarded the beat with the rest of the abandoned symbol, but the interface
+specification holds ``s_axis_pilot_tready`` low while ``STATUS`` shows BIST
+running. Four of the 24 start trials landed a read on that edge.
+
+We changed the RTL, not the test: the status that ``STATUS``, ``MBIST_FAIL``
+and the TAP's ``MBIST_STATUS`` read now follows the controller one cycle
+behind, so running never reads high before the pilot port has closed. The
+interface specification says so. All nine runs then pass
+(``signoff run --only lock,design,bench``, 14 of 14 items).
+
 Not checked
 -----------
 
-- Scan (``scan_en`` and ``test_mode`` stay 0).
+- Scan. ``scan_en`` stays 0, and ``test_mode`` is raised only for the reset
+  bypass in the resets run.
+- The limits case is not yet part of the LANES runs or of the model's
+  comparison of ``tests/cases`` with the generator.
 - A run with ``axil_rst_n`` low while the ``clk`` domain uses the reset values
   of the RW registers, which has no effect visible at the ports within a short
   run.
@@ -246,10 +389,15 @@ left are listed in the open items with their reasons:
   case so far
 - the profile write enable while the macro port is idle
 
+The limits, bist_traffic, TAP pause and ``test_mode`` checks added for code
+coverage catch none of these five. The draw is unchanged, because the RTL
+is unchanged.
+
 Own checks
 ----------
 
-These scripts stand beside the sign-off command and fail on any miss.
+These scripts and bench checks stand beside the sign-off command and fail on
+any miss.
 
 .. list-table::
    :header-rows: 1
@@ -271,6 +419,24 @@ These scripts stand beside the sign-off command and fail on any miss.
      - ``check_setup`` in every mode, and no port left unconstrained
      - an SDC without the derotated output delays, and one naming a port that
        does not exist
+   * - limits case (``tb/``, ``model/gen_cases.py``)
+     - the case's own conditions in the model, then the run against
+       ``expect.hex``
+     - a copy of the RTL whose profile sum wraps instead of saturating
+       (``WINDOWS`` off in pair 2, while the workload still passes)
+   * - TAP pause and zero-length scans
+     - ``tdo_en``, IR capture and DR data through the Pause states
+     - a copy of the RTL whose Pause-DR falls back to Shift-DR, and one whose
+       Capture-IR ignores ``tms``
+   * - ``test_mode`` reset bypass
+     - first transfer on the first edge in each domain
+     - a copy of the RTL whose synchronizers ignore ``test_mode`` (edge 5)
+   * - bist_traffic
+     - abandoned symbol dropped at its ``tlast``, port closed while
+       ``STATUS`` shows running
+     - a copy of the RTL that never discards after BIST (``SYMBOL_COUNT``
+       0x00030000), and the RTL before the status change (see Finding from
+       bist_traffic)
    * - ``scripts/check_floorplan.tcl``
      - utilization, aspect, macro row and orientation, keep-outs, pin sides,
        layers, supply connections, the M7 reservation and the scan chains

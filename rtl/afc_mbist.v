@@ -28,8 +28,12 @@ module afc_mbist (
     reg [2:0] element;      // March element 0 to 5
     reg [7:0] index;        // word count within the element
     reg       phase;        // write half of a read-write element
+    reg       busy;
+    reg       finished;
+    reg       passed;
+    reg [9:0] fail_flags;
 
-    wire start_edge = start_req & ~start_last & ~running;
+    wire start_edge = start_req & ~start_last & ~busy;
     wire pair_element = (element != 3'd0) & (element != 3'd5);
     wire descending = (element == 3'd3) | (element == 3'd4);
     wire is_write = (element == 3'd0) | phase;
@@ -225,31 +229,48 @@ module afc_mbist (
 
     // STATUS
 
-    wire [9:0] fail_next = fail | mismatch;
+    wire [9:0] fail_next = fail_flags | mismatch;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             active <= 1'b0;
+            busy <= 1'b0;
+            finished <= 1'b0;
+            passed <= 1'b0;
+            fail_flags <= 10'd0;
+        end else if (start_edge) begin
+            active <= 1'b1;
+            busy <= 1'b1;
+            finished <= 1'b0;
+            passed <= 1'b0;
+            fail_flags <= 10'd0;
+        end else begin
+            if (busy)
+                fail_flags <= fail_next;
+            if (last_2) begin
+                busy <= 1'b0;
+                finished <= 1'b1;
+                passed <= ~|fail_next;
+            end
+            if (finished)
+                active <= 1'b0;
+        end
+    end
+
+    // STATUS VIEW
+    // The status ports follow one cycle behind, so running never reads high while the pilot port, which closes on
+    // the registered active flag, can still take a beat.
+    always @(posedge clk) begin
+        if (!rst_n) begin
             running <= 1'b0;
             done <= 1'b0;
             pass <= 1'b0;
             fail <= 10'd0;
-        end else if (start_edge) begin
-            active <= 1'b1;
-            running <= 1'b1;
-            done <= 1'b0;
-            pass <= 1'b0;
-            fail <= 10'd0;
         end else begin
-            if (running)
-                fail <= fail_next;
-            if (last_2) begin
-                running <= 1'b0;
-                done <= 1'b1;
-                pass <= ~|fail_next;
-            end
-            if (done)
-                active <= 1'b0;
+            running <= busy;
+            done <= finished;
+            pass <= passed;
+            fail <= fail_flags;
         end
     end
 

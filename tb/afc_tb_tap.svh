@@ -150,3 +150,54 @@ task automatic tap_write_mbist_start(input logic value, output logic captured);
     tap_scan_dr({63'h0, value}, 1, out);
     captured = out[0];
 endtask
+
+// Steps tms from bit 0 with tdi low, for paths that shift nothing.
+task automatic tap_walk(input logic [15:0] modes, input int length);
+    logic out;
+    tap_leave_reset();
+    for (int i = 0; i < length; i++)
+        tap_step(modes[i], 1'b0, out);
+endtask
+
+// Leaves a shift through Exit1 and Pause, then returns to Shift or goes on to Update.
+task automatic tap_pause(input logic finish);
+    logic out;
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(finish, 1'b0, out);
+endtask
+
+task automatic tap_scan_ir_paused(input logic [3:0] code, output logic [3:0] captured);
+    logic out;
+    tap_leave_reset();
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    for (int i = 0; i < 4; i++) begin
+        tap_step(i == 1 || i == 3, code[i], out);
+        captured[i] = out;
+        if (i == 1 || i == 3)
+            tap_pause(i == 3);
+    end
+    tap_step(1'b0, 1'b0, out);
+endtask
+
+task automatic tap_scan_dr_paused(input logic [63:0] data_in, input int length, output logic [63:0] data_out);
+    logic out;
+    bit last;
+    tap_leave_reset();
+    data_out = '0;
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    for (int i = 0; i < length; i++) begin
+        last = (i % 8 == 7) || (i == length - 1);
+        tap_step(last, data_in[i], out);
+        data_out[i] = out;
+        if (last)
+            tap_pause(i == length - 1);
+    end
+    tap_step(1'b0, 1'b0, out);
+endtask

@@ -70,8 +70,9 @@ task automatic first_axil_edges(output int read_edge, output int write_edge);
 endtask
 
 // Offers a one-beat symbol and a sample beat, or an AXI4-Lite read and write, before the
-// release and checks that each is taken on exactly the fifth edge of its domain.
-task automatic release_and_check(input bit clk_domain, input realtime release_ns, input string what);
+// release and checks that each is taken on exactly the given edge of its domain.
+task automatic release_and_check(input bit clk_domain, input realtime release_ns, input string what,
+                                 input int first_edge = 5);
     int pilot_edge;
     int sample_edge;
     int read_edge;
@@ -104,15 +105,15 @@ task automatic release_and_check(input bit clk_domain, input realtime release_ns
         pilot_tvalid <= 1'b0;
         pilot_tlast <= 1'b0;
         sample_mode = 1;
-        if (pilot_edge != 5 || sample_edge != 5)
-            fail($sformatf("%s: first pilot beat on clk edge %0d, sample beat on %0d, expected 5", what,
-                           pilot_edge, sample_edge));
+        if (pilot_edge != first_edge || sample_edge != first_edge)
+            fail($sformatf("%s: first pilot beat on clk edge %0d, sample beat on %0d, expected %0d", what,
+                           pilot_edge, sample_edge, first_edge));
     end else begin
         axil_rst_n = 1'b1;
         first_axil_edges(read_edge, write_edge);
-        if (read_edge != 5 || write_edge != 5)
-            fail($sformatf("%s: first read on aclk edge %0d, write on %0d, expected 5", what, read_edge,
-                           write_edge));
+        if (read_edge != first_edge || write_edge != first_edge)
+            fail($sformatf("%s: first read on aclk edge %0d, write on %0d, expected %0d", what, read_edge,
+                           write_edge, first_edge));
     end
 endtask
 
@@ -167,6 +168,32 @@ task automatic reset_all_minimum(input string what, input bit align);
         release_and_check(1'b0, asserted + 8 * period_ns, {what, ", axil_rst_n"});
     join
     tap_check_enable = 1'b1;
+endtask
+
+// With the synchronizers bypassed nothing holds a port closed after its reset, so the first
+// transfer is taken on the first edge. test_mode is lowered only once the synchronizers have
+// filled, because it switches the core reset back to them.
+task automatic reset_in_test_mode();
+    realtime asserted;
+    test_mode = 1'b1;
+    align_to_clk(1'b1, 0.2);
+    asserted = $realtime;
+    rst_n = 1'b0;
+    axil_rst_n = 1'b0;
+    axil_idle();
+    derot_process(1'b1);
+    derot_restart();
+    pilot_restart();
+    fork
+        release_and_check(1'b1, asserted + 4 * period_ns, "test_mode, rst_n", 1);
+        release_and_check(1'b0, asserted + 8 * period_ns, "test_mode, axil_rst_n", 1);
+    join
+    axil_expect(REG_SYMBOL_COUNT, 32'h0001_0000, "one-beat symbol after rst_n in test_mode");
+    axil_expect(REG_WINDOW_HALF, 32'h5, "first write after axil_rst_n in test_mode");
+    wait_cycles(16);
+    test_mode = 1'b0;
+    wait_cycles(16);
+    axil_expect(REG_SYMBOL_COUNT, 32'h0001_0000, "SYMBOL_COUNT after test_mode falls");
 endtask
 
 task automatic test_resets();
@@ -321,6 +348,9 @@ task automatic test_resets();
         end
     end
     axil_expect(REG_ITERATIONS, 32'h9, "RW write while rst_n was low");
+
+    // test_mode bypass of the reset synchronizers
+    reset_in_test_mode();
 
     // all together, then checked traffic
     reset_all_minimum("all together", 1'b1);
@@ -534,6 +564,28 @@ task automatic check_tap();
     tap_reset_by_tms();
     tap_check_idcode("after five tms-high cycles");
 
+    // Pause-IR and Pause-DR in the middle of scans
+    tap_instruction(IR_BYPASS);
+    tap_scan_ir_paused(IR_IDCODE, captured);
+    if (captured !== 4'b0001)
+        fail($sformatf("Capture-IR gave %b in a paused scan", captured));
+    begin
+        logic [63:0] out;
+        tap_scan_dr_paused(64'h0, 32, out);
+        if (out[31:0] !== IDCODE_VALUE)
+            fail($sformatf("IDCODE read 0x%08h in a paused scan", out[31:0]));
+        tap_scan_ir_paused(IR_BYPASS, captured);
+        tap_scan_dr_paused(64'h0000_0000_0000_6C5A, 17, out);
+        if (out[0] !== 1'b0 || out[16:1] !== 16'h6C5A)
+            fail($sformatf("BYPASS shifted out %b in a paused scan", out[16:0]));
+    end
+
+    // Capture to Exit1 shifts nothing, so Update-IR loads the captured 0001
+    tap_walk(16'b011011, 6);
+    tap_check_idcode("after an IR scan of no bits");
+    tap_walk(16'b01101, 5);
+    tap_check_idcode("after a DR scan of no bits");
+
     tap_instruction(IR_BYPASS);
     tap_reset_by_trst();
     tap_check_idcode("after trst_n from BYPASS");
@@ -549,6 +601,23 @@ task automatic check_tap();
         if (out[0] !== 1'b0)
             fail("MBIST_START captured 1 before any request");
     end
+endtask
+
+task automatic pilot_send_beat(input logic [11:0] user, input logic last);
+    int guard;
+    pilot_tdata <= random_beat();
+    pilot_tuser <= user;
+    pilot_tlast <= last;
+    pilot_tvalid <= 1'b1;
+    guard = 0;
+    do begin
+        clk_tick();
+        guard++;
+        if (guard > 1000)
+            fail("pilot beat not accepted");
+    end while (!s_pilot_tready);
+    pilot_tvalid <= 1'b0;
+    pilot_tlast <= 1'b0;
 endtask
 
 task automatic test_tap();
@@ -621,4 +690,94 @@ task automatic test_tap();
     poller_stop();
     derot_process(1'b1);
     print_figures();
+endtask
+
+// BIST STARTED UNDER PILOT TRAFFIC
+
+// STATUS is read back to back while the TAP starts BIST under a pilot stream. The reads start
+// at a set aclk phase and the start request at a set tck cycle, so that over the trials a read
+// lands on each edge next to the start. The trial ends with MBIST_START cleared and rst_n,
+// which stops BIST.
+task automatic bist_start_trial(input int trial, input int read_delay, input int tck_delay);
+    logic [31:0] status;
+    logic [63:0] out;
+    longint read_cycle;
+    longint running_cycle;
+    longint started;
+
+    pilot_restart();
+    offer_pilot_stream();
+    running_cycle = -1;
+    fork
+        begin
+            repeat (tck_delay)
+                @(negedge tck);
+            tap_scan_dr(64'h1, 1, out);
+        end
+        begin
+            repeat (read_delay)
+                aclk_tick();
+            started = cycle;
+            axil_lock();
+            while (running_cycle < 0) begin
+                axil_read_raw(REG_STATUS, status, read_cycle);
+                if (status[0])
+                    running_cycle = read_cycle;
+                if (cycle - started > 3000)
+                    fail($sformatf("trial %0d: BIST not running 3000 cycles after the start request", trial));
+            end
+            axil_unlock();
+        end
+    join
+    wait_cycles(8);
+    pilot_tvalid <= 1'b0;
+    foreach (pilot_accept_cycles[i])
+        if (pilot_accept_cycles[i] >= running_cycle)
+            fail($sformatf("trial %0d: pilot beat accepted on edge %0d, where STATUS read BIST running",
+                           trial, pilot_accept_cycles[i]));
+
+    // rst_n away from the clk edge, where the bench's own reset check samples
+    tap_scan_dr(64'h0, 1, out);
+    wait_cycles(8);
+    #(period_ns * 0.5);
+    rst_n = 1'b0;
+    wait_cycles(4);
+    #(period_ns * 0.5);
+    rst_n = 1'b1;
+    wait_cycles(8);
+    axil_expect(REG_STATUS, 32'h0, $sformatf("trial %0d: STATUS after rst_n stopped BIST", trial));
+endtask
+
+task automatic test_bist_traffic();
+    load_sine_table();
+    reset_all();
+    derot_restart();
+    pilot_restart();
+    poll_restart();
+    expect_total = 0;
+
+    // pilot beats offered on every cycle while the TAP starts BIST
+    sample_mode = 1;
+    poller_start();
+    offer_pilot_stream();
+    bist_run_checked();
+    pilot_tvalid <= 1'b0;
+    axil_expect(REG_STATUS, 32'h6, "STATUS after BIST");
+
+    // the abandoned symbol ends at its own tlast, and the next beat starts a new one
+    pilot_send_beat(12'h010, 1'b1);
+    wait_cycles(100);
+    axil_expect(REG_SYMBOL_COUNT, 32'h0001_0000, "symbol abandoned by BIST");
+    pilot_send_beat(12'h024, 1'b1);
+    wait_cycles(100);
+    axil_expect(REG_SYMBOL_COUNT, 32'h0002_0000, "one-beat symbol after the abandoned one");
+    sample_drain();
+    poller_stop();
+    derot_process(1'b1);
+    print_figures();
+
+    // start phases
+    tap_instruction(IR_MBIST_START);
+    for (int trial = 0; trial < 24; trial++)
+        bist_start_trial(trial, trial % 4, trial / 4);
 endtask

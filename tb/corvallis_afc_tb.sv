@@ -84,6 +84,7 @@ logic tdi = 1'b0;
 wire tdo;
 wire tdo_en;
 
+logic test_mode = 1'b0;
 wire [15:0] scan_out;
 
 corvallis_afc dut (
@@ -128,7 +129,7 @@ corvallis_afc dut (
     .scan_in              (16'h0000),
     .scan_out             (scan_out),
     .scan_en              (1'b0),
-    .test_mode            (1'b0)
+    .test_mode            (test_mode)
 );
 
 // EDGE SAMPLES
@@ -289,9 +290,11 @@ initial begin : main
         "converge": test_case_run("converge", 1'b0);
         "errors": test_case_run("errors", 1'b0);
         "bist": test_case_run("bist_mid", 1'b0);
+        "limits": test_case_run("limits", 1'b0);
         "resets": test_resets();
         "backpressure": test_backpressure();
         "tap": test_tap();
+        "bist_traffic": test_bist_traffic();
         default: fail($sformatf("unknown test %s", test));
     endcase
 
