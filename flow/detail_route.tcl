@@ -9,8 +9,7 @@ set route_iterations 64
 
 # ROUTE
 set_routing_layers -signal ${min_signal_layer}-${max_signal_layer} -clock ${min_clock_layer}-${max_signal_layer}
-detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
-    -output_drc $build/reports/route_drc.rpt -droute_end_iter $route_iterations -verbose 1
+detailed_route -output_drc $build/reports/route_drc.rpt -droute_end_iter $route_iterations -verbose 1
 
 global_connect
 write_db $build/detail_route.odb
