@@ -484,6 +484,38 @@ Size
 
 The outline is set again from the first synthesis, and frozen with the RTL.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at the content of commit bc96e23. From then on an RTL change
+needs a reason from a report, a review finding or a failing test. The sizes
+at the freeze, from its synthesis at the slow corner (run synth-l3-f):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - ``LANES``
+     - 3
+   * - synthesized cells
+     - 118,827 (10 of them macros)
+   * - standard cell area
+     - 14,168 um2 by Liberty area, 14,438 um2 by cell outline
+   * - macro area
+     - 12,728 um2
+   * - core
+     - 281.880 x 187.920 um (52,971 um2), 1.50:1
+   * - die
+     - 286.200 x 192.240 um, 2.16 um from core to die edge
+   * - utilization after taps
+     - 51.7% (cells, taps and macros over the core)
+
+The cells need about twice the planned 6,500 um2 at every ``LANES`` value,
+because the arithmetic that this specification fixes is wider than the plan's
+estimate, so the core is larger than the planned 236 x 157 um and the cell
+density outside the macros is about 38% instead of 30%.
+
 Macro row
 ~~~~~~~~~
 
@@ -530,9 +562,18 @@ Hold at the macros
 The macro inputs need 50 ps of hold at every corner. Five hold buffers on each
 of the 1,278 macro inputs would take about 7% of the cell area, against 8% for
 all hold buffers. The macros' clock pins are instead taken off the register
-tree after clock tree synthesis and clocked about 60 ps ahead of the channel
-registers at the fast corner. The address and write paths have the setup slack
-for it, and the pilot read gains the time.
+tree before clock tree synthesis and clocked ahead of the channel registers,
+with a target lead of 60 ps at the fast corner. The address and write paths
+have the setup slack for it, and the pilot read gains the time.
+
+The macros hang on a branch of their own from the output of the ``clk`` root
+buffer: two trunk buffers under the macro row, west and east, and one buffer
+in each channel beside the clock pins of the two macros facing it. The profile
+macro and the tap store have a buffer each. Delay buffers go in ahead of a
+channel buffer only where the lead exceeds the target. The branch cannot
+reach the whole 60 ps from the root at the north edge: the pilot macros lead
+by 31 to 41 ps, the tap store by 51 ps and the profile macro by 61 ps (run
+cts-l3-a), and hold repair covers the rest.
 
 Power and routing
 -----------------

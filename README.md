@@ -26,7 +26,8 @@ Figures come from the runs named, on the commit given under Status.
 | derotator latency (`derotator_latency`) | at most 12 cycles | 11 | bench, every run |
 | BIST on all ten macros (`bist_cycles`) | at most 50,000 cycles | 5,147 on the RTL; final netlist not run | bench, bist |
 | correlator lanes | 3 to 6 | 3 | synth-l3 |
-| synthesized cells | at most 150,000 (1.5 x 100,000) | 117,077 | synth-l3 |
+| synthesized cells | at most 150,000 (1.5 x 100,000) | 118,827 at RTL freeze | synth-l3-f |
+| code coverage | 90% of lines and of branches | 99.5% of lines, 98.5% of branches | bench, nine runs |
 | starting utilization | 52% | 51.7% after taps | place-l3-c |
 | aspect ratio | 1.5:1 | 1.5 (281.9 x 187.9 um core) | place-l3-c |
 | SLVT share | at most 25% of cells | 19.9% of the cell area after placement (count not yet measured) | place-l3-c |
@@ -43,7 +44,9 @@ Closed:
 - specification, interface specification and review table (`doc/`)
 - bit-accurate reference model and the generated test cases
 - RTL of every unit at full size, `LANES` = 3
-- self-checking testbench with seven runs, passing on the RTL, and its workload, errors and bist runs at `LANES` 3, 4, 5 and 6 (`make lanes`, commit bdd93b7)
+- self-checking testbench with nine runs, passing on the RTL, and its workload, errors and bist runs at `LANES` 3, 4, 5 and 6 (`make lanes`, commit bdd93b7)
+- code coverage above the bars, checked in CI from RTL freeze on
+- RTL freeze at commit bc96e23, with `LANES` 3, 14,168 um2 of standard cells, 12,728 um2 of macros, a 281.880 x 187.920 um core and a 286.200 x 192.240 um die (`doc/spec.rst`, RTL freeze). An RTL change now needs a reason from a report, a review finding or a failing test.
 - constraints for the four modes, checked by `signoff --early` on the placed database
 - the flow through detailed placement, with the floorplan and scan chain checks; placed timing meets `clk` at the slow corner
 
