@@ -39,6 +39,8 @@ model = ["tb/models/fakeram7_64x28.v"]
 # Bumps on a 50 um pitch for each rail, staggered between VDD and VSS, each on an M9 strap of flow/pdn.tcl.
 # A bump's 16 um pad lands on its strap over 12 um, given here as three feed points.
 [power]
+from_ns = "window_start_ns"                 # the workload's full-load window: lanes, fitter, both derotators, ingest
+to_ns = "window_end_ns"
 sources.VDD = [
     ["M9", 37.16, 14.00], ["M9", 37.16, 20.00], ["M9", 37.16, 26.00], ["M9", 37.16, 64.00], ["M9", 37.16, 70.00], ["M9", 37.16, 76.00],
     ["M9", 37.16, 114.00], ["M9", 37.16, 120.00], ["M9", 37.16, 126.00], ["M9", 37.16, 164.00], ["M9", 37.16, 170.00], ["M9", 37.16, 176.00],

@@ -52,7 +52,7 @@ Closed:
 
 Open:
 - mutants: 25 of 30 caught against a bar of 26 (`signoff/pending`)
-- clock trees, routing, GDS, the hand-off views, the full sign-off run, coverage and gate-level runs (the stages and scripts are in the tree, under trial)
+- clock trees, routing, GDS, the hand-off views, the full sign-off run and gate-level runs (the stages and scripts are in the tree, under trial)
 
 ## Use
 
