@@ -441,3 +441,42 @@ any miss.
      - utilization, aspect, macro row and orientation, keep-outs, pin sides,
        layers, supply connections, the M7 reservation and the scan chains
      - a database with one ping macro turned to R0
+   * - ``scripts/check_scan.tcl``
+     - 16 chains traced from each ``scan_out`` back to its ``scan_in``,
+       lengths within 2%, every scan flop on one chain, every SE on
+       ``scan_en``, a lockup latch at every ``clk`` to ``aclk`` change, no
+       chain ending on a synchronizer's first stage, the chain file equal to
+       the netlist
+     - databases with one SI left open, 20 flops moved between chains, a
+       lockup latch bypassed, one SE on ``test_mode``, a chain end renamed as
+       a first stage, and a missing database
+   * - ``scripts/scan_shift.sh``
+     - Icarus shift of a pseudo-random pattern through all 16 chains of a
+       gate-level netlist, with each chain's length and inversion parity from
+       the chain file
+     - a chain file with one length wrong, a netlist with one SI rewired, a
+       garbled chain file and a missing netlist
+   * - ``scripts/check_layout.tcl``
+     - the floorplan items on the routed database, SLVT share of cells (at
+       most 25%), hold-buffer area (under 8% of cell area), every net routed,
+       no signal above M7, no shape in the reserved M7 bands, and the M7
+       tracks left to signals (at least 50%)
+     - a database with a signal wire on M8, wires and a supply strap in the
+       reserved bands, ten extra M7 straps, 10,000 cells swapped to SLVT,
+       20,000 hold buffers, and a west pin moved east
+   * - ``scripts/clock_report.tcl``
+     - insertion delay and skew of each clock, and each macro clock pin
+       against its clock's register mean, one corner a session
+     - a wrong corner name, a missing database or SPEF, a macro clock pin left
+       unconnected, and the slow libraries loaded for the fast corner
+   * - ``flow/check_gds.py``
+     - every via of the DEF present in the streamed GDS
+     - a DEF streamed from another folder, which loses its vias with only a
+       warning
+   * - ``scripts/check_views.sh``
+     - the hand-off folder: every view present and not empty, the abstract
+       with every port and an M7 obstruction, each timing model with its cell
+       and clock pin
+     - a folder with a model deleted, an empty SPEF, a port and the M7
+       obstruction cut from the abstract, and a model with its clock flag
+       cleared
