@@ -75,9 +75,10 @@ $(BUILD)/clock_schedule.odb: $(BUILD)/clock_tree.odb $(STAMPS)/clock_schedule.ha
 $(BUILD)/global_route.odb: $(BUILD)/clock_schedule.odb $(STAMPS)/global_route.hash
 $(BUILD)/detail_route.odb: $(BUILD)/global_route.odb $(STAMPS)/detail_route.hash
 
-# Detailed routing runs alone, so it takes more threads; the count stays pinned, so runs repeat exactly.
+# Detailed routing took 44 GB of the 48 GB machine at 8 threads, so it runs alone and takes 10. The count
+# stays pinned, so runs repeat exactly.
 $(BUILD)/detail_route.odb: THREADS = $(ROUTE_THREADS)
-ROUTE_THREADS ?= 12
+ROUTE_THREADS ?= 10
 
 $(BUILD)/%.odb:
 	@mkdir -p $(BUILD)/logs

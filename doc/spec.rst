@@ -571,9 +571,9 @@ buffer: two trunk buffers under the macro row, west and east, and one buffer
 in each channel beside the clock pins of the two macros facing it. The profile
 macro and the tap store have a buffer each. Delay buffers go in ahead of a
 channel buffer only where the lead exceeds the target. The branch cannot
-reach the whole 60 ps from the root at the north edge: the pilot macros lead
-by 31 to 41 ps, the tap store by 51 ps and the profile macro by 61 ps (run
-cts-l3-a), and hold repair covers the rest.
+reach the whole 60 ps from the root at the north edge: after the repairs the
+pilot macros lead by 39 to 50 ps at the fast corner, the tap store by 61 ps
+and the profile macro by 71 ps (run cts-l3-b), and hold repair covers the rest.
 
 Power and routing
 -----------------

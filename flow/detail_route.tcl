@@ -9,7 +9,8 @@ set route_iterations 64
 
 # ROUTE
 set_routing_layers -signal ${min_signal_layer}-${max_signal_layer} -clock ${min_clock_layer}-${max_signal_layer}
-detailed_route -output_drc $build/reports/route_drc.rpt -droute_end_iter $route_iterations -verbose 1
+detailed_route -output_drc $build/reports/route_drc.rpt -drc_report_iter_step 4 \
+    -droute_end_iter $route_iterations -verbose 1
 
 global_connect
 write_db $build/detail_route.odb

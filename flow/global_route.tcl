@@ -10,15 +10,19 @@ dont_use_cells
 
 # SETTINGS
 set min_clock_layer M4
-set route_adjustment 0.25
+set route_adjustments {M2 0.5 M3 0.35 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 set hold_margin 5.0                         ;# ps
 set hold_buffer_percent 8
 
 # LAYERS
-# The adjustment keeps a share of every layer free for the detailed router. The M7 obstructions of the reserved
+# The adjustments keep a share of each layer free for the detailed router. With a flat 0.25 the global route
+# put 42% of its demand on M2 and under 3% on M5, and the detailed router met 29,000 violations after its
+# first pass, so M2 and M3, where the pins are reached, keep more room. The M7 obstructions of the reserved
 # third already take their tracks from the global router's capacity.
 set_routing_layers -signal ${min_signal_layer}-${max_signal_layer} -clock ${min_clock_layer}-${max_signal_layer}
-set_global_routing_layer_adjustment ${min_signal_layer}-${max_signal_layer} $route_adjustment
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # ROUTE
 global_route -congestion_iterations 50 -congestion_report_file $build/reports/congestion.rpt -verbose

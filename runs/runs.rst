@@ -70,3 +70,33 @@ cause and fix of each.
      - not run
      - 15,327
      - place_legal
+   * - synth-l3-f
+     - bc96e23
+     - synthesis (RTL freeze)
+     -
+     -
+     -
+     -
+     -
+     - 14,168
+     - clock_route
+   * - cts-l3-a
+     - 0530a4d (RTL before bc96e23)
+     - detailed routing, stopped in its second pass
+     - -19.0 (global route)
+     - -0.09
+     - 2,226 hold buffers
+     - 0
+     - 29,181 after the first pass
+     - not kept
+     - clock_route
+   * - cts-l3-b
+     - bc96e23 RTL, this record's flow
+     - global routing
+     - -1.0 (after the tree)
+     - 0.0
+     - 2,162 hold buffers
+     - 0
+     - running
+     - not kept
+     - clock_route

@@ -1,0 +1,129 @@
+Clock trees, macro clock branch and routing
+===========================================
+
+Two runs took the placed design through the clock trees to routing:
+cts-l3-a on the RTL before the BIST status change (flow of commit 0530a4d),
+and cts-l3-b on the frozen RTL (commit bc96e23, flow of this record's
+commit). Timing is at the slow corner with the SDC's derates and uncertainty,
+on placement or global-route parasitics, as the flow's repair reports it.
+
+Clock trees
+-----------
+
+``flow/clock_tree.tcl`` takes the ten macro clock pins off the net, builds one
+tree per clock port from LVT buffers with clock wires from M4 up, and then
+delays the ``aclk`` root until its mean register arrival is within 10 ps of
+``clk``'s:
+
+.. code-block:: text
+
+   Clocks: clk mean arrival 327.3 ps, aclk 323.4 ps after 9 balance buffers (slow corner)
+
+A first version hung each macro on the nearest leaf of the register tree. No
+tree net near the north edge arrived early enough (the leaves there arrive
+at about 210 ps at the fast corner against a target of 140), and the stage
+stopped. A single branch from the ``clk`` port instead was 490 ps late, since
+one driver fed 250 um of M5 across the macro row. The stage now builds a
+branch from the output of the root buffer: two trunk buffers under the macro
+row and one buffer in each channel, beside the clock pins of the two macros
+that face it. The lead it reaches at the fast corner, once placed:
+
+.. code-block:: text
+
+   Clocks: u_pilot_buffer/g_macro\[0\].u_sram/ram leads the registers by 30.6 ps at the fast corner, 0 delay buffers
+   Clocks: u_power_profile/u_sram/ram leads the registers by 60.5 ps at the fast corner, 1 delay buffers
+   Clocks: u_tap_store/u_sram/ram leads the registers by 51.0 ps at the fast corner, 0 delay buffers
+
+The branch hangs on the root buffer's output, which loads the register tree
+too. After the repairs the project's clock report (``scripts/clock_report.tcl``,
+cts-l3-b, placement parasitics) reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - registers
+     - SS mean (ps)
+     - SS skew (ps)
+     - FF mean (ps)
+     - FF skew (ps)
+   * - ``clk``
+     - 10,912
+     - 365.3
+     - 60.2
+     - 219.7
+     - 53.1
+   * - ``aclk``
+     - 211
+     - 343.1
+     - 3.1
+     - 199.6
+     - 2.7
+   * - ``tck``
+     - 59
+     - 139.9
+     - 15.9
+     - 83.2
+     - 9.4
+
+The pilot macros then lead the registers' mean by 39 to 50 ps at the fast
+corner, the tap store by 61 ps and the profile macro by 71 ps, so the plan's
+60 ps is reached only at the two single macros. Two faults remain open. The
+``aclk`` tree is balanced before the macro branch loads the root, and ends up
+22 ps ahead of ``clk`` at the slow corner; the balance should move after the
+branch. The lead is also short of 60 ps at the pilot macros, and hold repair
+makes up the rest.
+
+Repairs after the tree
+----------------------
+
+``flow/clock_schedule.tcl`` repairs setup and hold on the functional view, and
+hold again on the shift view, since the functional view holds ``scan_en`` at
+0 and never times the chains:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - cts-l3-a
+     - cts-l3-b
+   * - setup WNS before repair (ps)
+     - not kept
+     - -44.5 (188 endpoints)
+   * - setup WNS after repair (ps)
+     - -24.5 (9 endpoints)
+     - -1.0 (1 endpoint)
+   * - hold buffers, functional view
+     - 2,172
+     - 2,098 (+0.5% area)
+   * - hold buffers, shift view
+     - not kept
+     - 64
+
+Routing
+-------
+
+Global routing of cts-l3-a with a flat adjustment of 0.25 had no overflow, but
+put 42% of its demand on M2 and under 3% on M5. Its repair on routed
+parasitics left setup at -19.0 ps on 8 endpoints and added 54 hold buffers.
+Detailed routing at 8 threads then ended its first pass with this, and was
+stopped during the second, because it held 44 GB of the 48 GB machine and
+cts-l3-b needed the memory:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 29181.
+   [INFO DRT-0267] cpu time = 04:38:12, elapsed time = 00:37:05, memory = 40288.54 (MB), peak = 41853.99 (MB)
+
+For cts-l3-b the global router keeps more of M2 and M3 free (adjustments of
+0.5 and 0.35, 0.15 above), which moved 22% of the M2 demand up:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              727490        360146           49.51%             0 /  0 /  0
+   M3             1216252        393375           32.34%             0 /  0 /  0
+   M4             1250741        281431           22.50%             0 /  0 /  0
+   M5             1355053         54375            4.01%             0 /  0 /  0
+   M6             1023441         92255            9.01%             0 /  0 /  0
+   M7              620084           599            0.10%             0 /  0 /  0
