@@ -62,6 +62,7 @@ $(STAMPS)/clock_tree.hash: HASH_INPUTS = flow/clock_tree.tcl $(FLOW_COMMON)
 $(STAMPS)/clock_schedule.hash: HASH_INPUTS = flow/clock_schedule.tcl $(FLOW_COMMON)
 $(STAMPS)/global_route.hash: HASH_INPUTS = flow/global_route.tcl $(FLOW_COMMON)
 $(STAMPS)/detail_route.hash: HASH_INPUTS = flow/detail_route.tcl $(FLOW_COMMON)
+$(STAMPS)/detail_route.hash: HASH_EXTRA = $(ROUTE_ITERATIONS)
 
 $(BUILD)/floorplan.odb: $(BUILD)/synth.v $(STAMPS)/floorplan.hash
 $(BUILD)/pdn.odb: $(BUILD)/floorplan.odb $(STAMPS)/pdn.hash
@@ -79,6 +80,8 @@ $(BUILD)/detail_route.odb: $(BUILD)/global_route.odb $(STAMPS)/detail_route.hash
 # stays pinned, so runs repeat exactly.
 $(BUILD)/detail_route.odb: THREADS = $(ROUTE_THREADS)
 ROUTE_THREADS ?= 10
+ROUTE_ITERATIONS ?= 64
+export ROUTE_ITERATIONS
 
 $(BUILD)/%.odb:
 	@mkdir -p $(BUILD)/logs

@@ -5,7 +5,8 @@ read_guides $build/global_route.guide
 
 # SETTINGS
 set min_clock_layer M4
-set route_iterations 64
+# A trial route may stop after fewer passes (ROUTE_ITERATIONS), leaving its violations in the report.
+set route_iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : 64}]
 
 # ROUTE
 set_routing_layers -signal ${min_signal_layer}-${max_signal_layer} -clock ${min_clock_layer}-${max_signal_layer}
