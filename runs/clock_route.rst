@@ -3,8 +3,7 @@ Clock trees, macro clock branch and routing
 
 Two runs took the placed design through the clock trees to routing:
 cts-l3-a on the RTL before the BIST status change (flow of commit 0530a4d),
-and cts-l3-b on the frozen RTL (commit bc96e23, flow of this record's
-commit). Timing is at the slow corner with the SDC's derates and uncertainty,
+and cts-l3-b on the frozen RTL (commit bc96e23, flow of commit ab217cd). Timing is at the slow corner with the SDC's derates and uncertainty,
 on placement or global-route parasitics, as the flow's repair reports it.
 
 Clock trees
@@ -127,3 +126,18 @@ For cts-l3-b the global router keeps more of M2 and M3 free (adjustments of
    M5             1355053         54375            4.01%             0 /  0 /  0
    M6             1023441         92255            9.01%             0 /  0 /  0
    M7              620084           599            0.10%             0 /  0 /  0
+
+The repair on these parasitics left setup at -20.6 ps on 7 endpoints (TNS
+-60 ps) and added 78 hold buffers. Detailed routing at 10 threads then ended
+its first pass at 34 minutes with:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 25098.
+   [INFO DRT-0267] cpu time = 05:02:14, elapsed time = 00:33:39, memory = 39912.29 (MB), peak = 42256.03 (MB)
+
+and halved to 18,150 halfway through its second pass. At about 30 minutes a
+pass, a clean route would not finish inside the working session, so the route
+was restarted as a trial of two passes (``ROUTE_ITERATIONS=1``) to reach a
+routed database whose violations can be read. The violation classes and their
+cause are not read yet.

@@ -91,12 +91,12 @@ cause and fix of each.
      - not kept
      - clock_route
    * - cts-l3-b
-     - bc96e23 RTL, this record's flow
-     - global routing
-     - -1.0 (after the tree)
-     - 0.0
-     - 2,162 hold buffers
+     - bc96e23 RTL, flow of ab217cd
+     - detailed routing, first pass
+     - -20.6 (global route)
+     - -0.06
+     - 2,240 hold buffers
      - 0
-     - running
+     - 25,098 after the first pass
      - not kept
      - clock_route
