@@ -139,5 +139,49 @@ its first pass at 34 minutes with:
 and halved to 18,150 halfway through its second pass. At about 30 minutes a
 pass, a clean route would not finish inside the working session, so the route
 was restarted as a trial of two passes (``ROUTE_ITERATIONS=1``) to reach a
-routed database whose violations can be read. The violation classes and their
-cause are not read yet.
+routed database whose violations can be read. It ended after 68 minutes:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 2425.
+   [INFO DRT-0198] Complete detail routing.
+   [INFO DRT-0267] cpu time = 10:14:42, elapsed time = 01:07:46, memory = 40677.98 (MB), peak = 44424.17 (MB)
+
+The report (``build/flow/reports/route_drc.rpt``) by class and layer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - M2
+     - M3
+     - other
+   * - end-of-line keep-out
+     - 1,065
+     - 43
+     - 24
+   * - end-of-line spacing
+     - 222
+     - 7
+     - 6
+   * - metal spacing
+     - 44
+     - 218
+     - 28
+   * - short
+     - 96
+     - 48
+     - 3
+   * - recheck (not settled when the trial stopped)
+     - 335
+     - 221
+     - 24
+   * - cut spacing
+     -
+     -
+     - 41 on V3, V4 and V5
+
+Three quarters are on M2, where the cells' pins are reached, and fell from
+25,098 to 2,425 in one pass, so the remaining passes of a full route should
+clear most of them. Some shorts are between signal wires and the VDD rails on
+M3. The routed trial is dirty and is not signed off.

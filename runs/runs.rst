@@ -92,11 +92,11 @@ cause and fix of each.
      - clock_route
    * - cts-l3-b
      - bc96e23 RTL, flow of ab217cd
-     - detailed routing, first pass
+     - detailed routing, trial of two passes
      - -20.6 (global route)
      - -0.06
      - 2,240 hold buffers
      - 0
-     - 25,098 after the first pass
+     - 2,425 (router, after two passes)
      - not kept
      - clock_route

@@ -13,9 +13,9 @@ macros, full scan, memory BIST and an IEEE 1149.1 TAP.
 
 The design is not signed off. The frozen RTL has been taken through scan
 stitching, detailed placement, the clock trees and global routing, and meets
-the core clock at placement. Detailed routing, GDS and the sign-off run in
-every mode are still open: the first detailed route of the frozen design ends
-its first pass with 25,098 violations (`runs/clock_route.rst`).
+the core clock at placement. A trial detailed route of two passes left
+2,425 violations, three quarters of them on M2 (`runs/clock_route.rst`). A
+clean route, the GDS and the sign-off run in every mode are still open.
 
 ## Targets and results
 
@@ -38,6 +38,7 @@ Figures come from the runs named, on the commit given under Status.
 | macro clock lead (review finding R9) | about 60 ps at FF | 39 to 50 ps at the pilot macros, 61 and 71 ps at the tap store and profile macro | cts-l3-b |
 | clock skew | | `clk` 60.2 ps at SS, 53.1 ps at FF; `aclk` 22 ps ahead of `clk` at SS | cts-l3-b |
 | global routing | no overflow | no overflow on M2 to M7 | cts-l3-b |
+| detailed routing | no violation | 2,425 after a trial of two passes | cts-l3-b |
 | static IR drop | under 2.4% at full-load power | not run | |
 | setup and hold in func, shift, capture and bist | no violation | not run (no routed database) | |
 | scan shift through every chain | every chain shifts | passes on the netlist after the clock trees (206 s in Icarus); final netlist not run | cts-l3-b |
@@ -62,7 +63,7 @@ Closed:
 
 Open:
 - mutants: 25 of 30 caught against a bar of 26 (`signoff/pending`)
-- detailed routing: 25,098 violations after the first pass; the cause is not diagnosed yet
+- detailed routing: a trial of two passes (68 minutes, 44 GB) left 2,425 violations, mostly end-of-line rules on M2; a full route of up to 64 passes has not been run
 - GDS, the hand-off views, the full sign-off run in every mode and corner, power and IR drop, and gate-level runs on the final netlist (the stages and scripts are in the tree, and not yet run on a routed database)
 - the `aclk` balance is made before the macro branch loads the root, which leaves `aclk` 22 ps early at SS
 - the macro clock lead falls short of 60 ps at the pilot macros
