@@ -9,7 +9,7 @@ Each loop drives an NCO derotator on the 122.88 Msps sample stream ahead of
 channel estimation. It is one flat block on ASAP7 at 983.04 MHz, with ten SRAM
 macros, full scan, memory BIST and an IEEE 1149.1 TAP.
 
-![placed layout, macro row along the north edge](runs/place_l3.png)
+![trial routed layout, macro row along the north edge](runs/route_l3.png)
 
 The design is not signed off. The frozen RTL has been taken through scan
 stitching, detailed placement, the clock trees and global routing, and meets
@@ -39,6 +39,7 @@ Figures come from the runs named, on the commit given under Status.
 | clock skew | | `clk` 60.2 ps at SS, 53.1 ps at FF; `aclk` 22 ps ahead of `clk` at SS | cts-l3-b |
 | global routing | no overflow | no overflow on M2 to M7 | cts-l3-b |
 | detailed routing | no violation | 2,425 after a trial of two passes | cts-l3-b |
+| sign-off on the trial route, partial | SIGNOFF PASS | placement, macros, grid, parasitics and corners pass; slack fails (69 of 84 items) and electrical fails (24 of 25 items); the other checks were not run or had not finished | cts-l3-b, `signoff run --only timing` and `--only placement,macros,grid` |
 | static IR drop | under 2.4% at full-load power | not run | |
 | setup and hold in func, shift, capture and bist | no violation | not run (no routed database) | |
 | scan shift through every chain | every chain shifts | passes on the netlist after the clock trees (206 s in Icarus); final netlist not run | cts-l3-b |
@@ -68,6 +69,7 @@ Open:
 - the `aclk` balance is made before the macro branch loads the root, which leaves `aclk` 22 ps early at SS
 - the macro clock lead falls short of 60 ps at the pilot macros
 - `make signoff` has not yet run end to end from a clean checkout
+- a stage built with a `ROUTE_ITERATIONS` other than the default is rebuilt by any later `make` call without it, since the count is part of the stage's hash; give every call in a trial session the same value
 
 ## Use
 
