@@ -58,7 +58,96 @@ proc view_slacks {} {
     return [list $setup $hold]
 }
 
+# SLEW ON EXTRACTED WIRES AT BOTH CORNERS
+# repair_design judges a net on its own wire estimate. On run signoff-l3-e it counted a 55-pin fitter net
+# (u_fitter/net12404) as repaired without adding a buffer, while the extracted wire (14.9 fF) left 15 of its pins
+# at up to 0.332 ns at the fast corner, whose input pin capacitance is about a fifth above the slow corner's.
+# Nets whose extracted slew comes within the margin of the limit at either corner are therefore found here from
+# the timer's own report, and each is split: the half of its loads on the far side from the driver, along the
+# longer side of the loads' box, moves to a new buffer placed at their centre.
+set slew_limit 320.0                        ;# ps, the cells' max_transition and the specification's slew limit
+set split_min_loads 4                       ;# fewer loads are a drive-strength matter, left to repair_design
+
+proc near_slew_nets {limit margin} {
+    global build
+    set_max_transition [expr {$limit * (1.0 - $margin / 100.0)}] [current_design]
+    set nets {}
+    foreach corner {SS FF} {
+        set report $build/eco_slew_$corner.txt
+        file delete -force $report
+        report_check_types -max_slew -violators -scenes $corner -digits 4 > $report
+        if {![file exists $report]} { error "no slew report for corner $corner" }
+        set file [open $report]
+        set lines [split [read $file] \n]
+        close $file
+        foreach line $lines {
+            set line [string trim $line]
+            if {$line eq "" || $line eq "max slew" || [string match "Pin *Limit*Slew*Slack*" $line] ||
+                    [regexp {^-+$} $line]} continue
+            if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)$} $line -> pin]} {
+                error "unparsed line in the slew report of corner $corner: $line"
+            }
+            set net [get_nets -of_objects [get_pins $pin]]
+            dict set nets [get_full_name $net] $net
+        }
+    }
+    set_max_transition $limit [current_design]
+    return [dict values $nets]
+}
+
+# The timer's pins are kept as objects, because names with escaped brackets differ between it and the database.
+proc split_net {net index min_loads} {
+    set block [ord::get_db_block]
+    set net_name [get_full_name $net]
+    set db_net [sta::sta_to_db_net $net]
+    if {$db_net eq "NULL"} { error "slew split: no database net for $net_name" }
+    # A clock net keeps its tree; the tree's own repair is the clock stage's.
+    if {[$db_net getSigType] eq "CLOCK"} {
+        puts "ECO: slew on clock net $net_name, left to repair_design"
+        return 0
+    }
+    set driver ""
+    set loads {}
+    foreach pin [get_pins -of_objects $net] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL"} continue
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+        set item [list $pin $x $y]
+        if {[$iterm isOutputSignal]} { set driver $item } elseif {[$iterm isInputSignal]} { lappend loads $item }
+    }
+    if {$driver eq "" || [llength $loads] < $min_loads} {
+        puts "ECO: slew on $net_name, [llength $loads] loads, left to repair_design"
+        return 0
+    }
+    set xs [lmap load $loads { lindex $load 1 }]
+    set ys [lmap load $loads { lindex $load 2 }]
+    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
+                    ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $loads]
+    set half [expr {[llength $sorted] / 2}]
+    set low [lrange $sorted 0 [expr {$half - 1}]]
+    set high [lrange $sorted $half end]
+    set low_mean [expr {[tcl::mathop::+ {*}[lmap load $low { lindex $load $axis }]] / double([llength $low])}]
+    set high_mean [expr {[tcl::mathop::+ {*}[lmap load $high { lindex $load $axis }]] / double([llength $high])}]
+    set driver_position [lindex $driver $axis]
+    set far [expr {abs($driver_position - $low_mean) > abs($driver_position - $high_mean) ? $low : $high}]
+    set dbu [$block getDbUnitsPerMicron]
+    set x [expr {[tcl::mathop::+ {*}[lmap load $far { lindex $load 1 }]] / double([llength $far]) / $dbu}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $far { lindex $load 2 }]] / double([llength $far]) / $dbu}]
+    # insert_buffer appends a number to both names.
+    set buffer [insert_buffer -buffer_cell BUFx10_ASAP7_75t_R \
+        -load_pins [lmap load $far { lindex $load 0 }] -location [list $x $y] \
+        -buffer_name eco_slew_buf$index -net_name eco_slew_net$index]
+    puts [format "ECO: slew on %s, %d loads, %d moved to %s at (%.1f, %.1f) um" \
+        $net_name [llength $loads] [llength $far] [get_full_name $buffer] $x $y]
+    return 1
+}
+
 extract_routed
+set slew_nets [near_slew_nets $slew_limit $slew_margin]
+puts [format "ECO: before, %d nets within %d%% of the %.0f ps slew limit at SS or FF" \
+    [llength $slew_nets] $slew_margin $slew_limit]
 
 # CLK AND ACLK BALANCE ON EXTRACTED WIRES
 # The clock stages balance the two trees on placement estimates, which make the large clk tree slower than
@@ -104,7 +193,7 @@ puts [format "ECO: before, func setup %.1f ps, hold %.1f ps; shift hold %.1f ps"
 # The router runs in a session of its own on the repaired database, because beside the timer and the
 # extracted parasitics it ran out of the machine's 48 GB (killed at 46.7 GB in a trial on run signoff-l3-a).
 set status [open $build/eco_status.txt w]
-if {[llength $removals] == 0 && $func_setup >= $setup_target && $func_hold >= $hold_margin &&
+if {[llength $removals] == 0 && [llength $slew_nets] == 0 && $func_setup >= $setup_target && $func_hold >= $hold_margin &&
         $shift_hold >= $hold_margin} {
     puts "ECO: nothing to repair"
     puts $status "changes 0"
@@ -142,7 +231,12 @@ foreach buffer $removals {
     set wire [$input getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
+set split 0
+foreach net $slew_nets { incr split [split_net $net $split $split_min_loads] }
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+# The split adds a buffer to the far loads' paths, so setup is judged again before its repair.
+lassign [view_slacks] func_setup func_hold
+puts [format "ECO: after the slew repair, func setup %.1f ps, hold %.1f ps" $func_setup $func_hold]
 if {$func_setup < $setup_target} {
     repair_timing -setup -setup_margin $setup_target -repair_tns $repair_tns -max_passes $repair_passes
 }
