@@ -18,14 +18,19 @@ read_spef $build/final_$corner.spef
 
 # CONSTRAINTS
 # write_timing_model adds the clock port's driving cell to every arc, which makes hold at the top level look
-# better than it is. The mode's SDC is read with set_driving_cell ignored, and the top level supplies
-# its own drive.
+# better than it is. It also builds each output table on a port arrival that already holds the SDC's output
+# load, so the top level's load came on top of it (9 ps pessimistic at SS on run l3-e). The mode's SDC is read
+# with set_driving_cell and set_load ignored, and the top level supplies its own drive and load.
 set ::clock_tree_built 1
-rename set_driving_cell sdc_set_driving_cell
-proc set_driving_cell {args} {}
+foreach command {set_driving_cell set_load} {
+    rename $command sdc_$command
+    proc $command {args} {}
+}
 read_constraints $flow_dir/sdc/$mode.sdc
-rename set_driving_cell {}
-rename sdc_set_driving_cell set_driving_cell
+foreach command {set_driving_cell set_load} {
+    rename $command {}
+    rename sdc_$command $command
+}
 set_propagated_clock [all_clocks]
 
 # MODEL

@@ -18,9 +18,8 @@ failed=0
 # found at the slew (none, as set_driving_cell is ignored) and load (4 fF) used here, so the model repeats the
 # block's slacks up to three terms. The Liberty values are rounded to 5 decimals. Linear interpolation of a
 # load table between its 2.88 and 5.76 fF points is off by at most 0.12 ps at SS, from the tables' curvature.
-# A clock-to-output table counts the output net's own wire capacitance once more on top of the load, which
-# costs the port buffer's load slope (2.3 ps/fF at SS) times that wire (up to 0.7 fF with the buffer at the
-# pin), or 1.7 ps with the late derate. 2 ps covers the three.
+# The model leaves out the delay of the output port's own wire, which was 0.3 to 0.5 ps on the final database
+# of run l3-e. 2 ps covers the three.
 # The derates are left out on purpose. write_timing_model sets them aside, and a derate applied to the model
 # reaches its clock-to-output delays but not its setup and hold values, so a gap at the inputs is the model's.
 tolerance=2.0
