@@ -5,8 +5,10 @@ Corvallis-AFC integration notes
 is delivered as an abstract, timing models per mode and corner, a gate-level
 netlist with its SPEF, the constraints of the four modes, a scan chain
 definition and the TAP instruction map. Figures that come from a run are
-those of the final database of run l3-e (commit given in the README) unless a
-paragraph names another run.
+those of the final database of run l3-e unless a paragraph names another
+run. Run l3-f, from which the views of the release named in the README come,
+repeated l3-e up to the ECO and added four slew buffers there. Its clock
+insertion delays differ from l3-e's by 0.1 ps at most.
 
 Outline
 -------
@@ -285,7 +287,7 @@ Timing models
 
 Each mode has a Liberty model at SS and at FF, written from the final
 database and its SPEF with only that corner's libraries loaded and without
-the SDC's port drive, so the top level supplies its own drive. The models
+the SDC's port drive and output load, so the top level supplies its own. The models
 carry the clock trees in their arcs. ``make signoff`` compares each model
 with the block's own timing on the same database (``make
 check-timing-models``), on a pilot, an AXI4-Lite, the TDI and a scan input
@@ -294,14 +296,17 @@ and on a derotated, an AXI4-Lite, the TDO and a scan output.
 OpenROAD's model writer leaves the SDC's 5% derates out of the input setup
 and hold checks, while the top level's derate reaches the models'
 clock-to-output arcs. Their input checks are therefore optimistic by about
-5% of the clock insertion delay plus the data path. On the final database of
-run l3-e they were 5.3 to 12.2 ps optimistic at FF and 9.3 to 20.3 ps at SS,
-and ``scan_en``'s setup in shift mode was 126 ps optimistic at SS. The
-clock-to-output arcs came out 3.8 to 4.3 ps pessimistic at FF and 8.7 to
-9.9 ps at SS, over the check's 2 ps tolerance. On a placement database with
-the derates removed the outputs differed by only 1.1 to 1.4 ps, which the
-output wire's capacitance counted twice explains. The larger figure on the
-routed wires has not been traced.
+5% of the clock insertion delay plus the data path. With the derates removed
+on both sides, every input arc of the check agreed with the block to 0.001 ps
+(func SS and FF, shift SS, on the final database of run l3-e), so the gap is
+the derate alone. In ``make signoff`` of run l3-f the input checks were
+5.3 to 20.3 ps optimistic (126 ps on ``scan_en``'s setup in shift at SS).
+
+The SDC's output load (4 fF) is kept out of the models, because the writer
+had built it into every output table and the top level's load then came on
+top of it (4 to 10 ps pessimistic on run l3-e). Without it the
+clock-to-output arcs agree with the block to 0.29 to 0.53 ps (run l3-f). The
+rest is the delay of the output port's own wire, which the models leave out.
 
 Until the models carry the derate, the top level must either time the
 block's inputs flat, with the netlist and its SPEF, or keep 21 ps of margin

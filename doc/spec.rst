@@ -585,7 +585,8 @@ The 60 ps lead is a means, not a limit. What it must give is the macros' 50 ps
 input hold at every corner and the pilot read's setup. On the final database
 of run l3-e the pilot macros lead the registers by 42.7 to 55.5 ps at FF, the
 tap store by 66.5 ps and the profile macro by 70.3 ps. In sign-off's timing
-of that database (run signoff-l3-e) the worst hold slack of every mode is
+of that database (run signoff-l3-e, and again in run signoff-l3-f, whose ECO
+added four slew buffers) the worst hold slack of every mode is
 +2.9 ps at FF, +4.6 ps at TT and +6.2 ps at SS, all on register paths, so
 every macro input meets its hold at every corner with margin to spare. The
 worst setup path at SS (+5.8 ps) lies inside a correlator lane, not on the

@@ -609,7 +609,7 @@ any miss.
 Listed misses
 -------------
 
-These own checks fail on the final database of run l3-e and stay in
+These own checks fail on the final database of run l3-f and stay in
 ``make signoff`` as they are.
 
 - ``make xcheck-final``: 12 of the 16 ``scan_out`` bits are unknown in every
@@ -619,14 +619,14 @@ These own checks fail on the final database of run l3-e and stay in
   ``scan_out`` outside test mode, so the top level must not use it there. A
   gate on ``test_mode`` at each ``scan_out`` port would make the bits known,
   and would be a change at scan stitching.
-- ``make check-timing-models``: 100 of 100 arcs are over the 2 ps tolerance.
-  The input checks are 5 to 20 ps optimistic (126 ps on ``scan_en`` in
-  shift), because the model writer leaves the SDC's derates out of them, and
-  the clock-to-output arcs 4 to 10 ps pessimistic. The integration notes
-  (Timing models) give the margin that the top level must keep.
-- ``make check-layout``: ``macros.legal`` fails because the ten macros are
-  PLACED in the final database, where the floorplan had LOCKED them. The ECO
-  locks every PLACED cell before its legalization and afterwards released
-  every LOCKED one, the macros included. Their positions did not change, and
-  every other layout item passes. Commit bf22072 releases only the cells
-  that the stage locked; no run has used it yet.
+- ``make check-timing-models``: the 68 input setup and hold arcs are over the
+  2 ps tolerance, 5 to 20 ps optimistic (126 ps on ``scan_en`` in shift),
+  because the model writer leaves the SDC's derates out of them. With the
+  derates removed on both sides they agree to 0.001 ps (run l3-e). The 32
+  clock-to-output arcs pass since the models are written without the SDC's
+  output load. The integration notes (Timing models) give the margin that
+  the top level must keep.
+
+``make check-layout`` failed ``macros.legal`` on run l3-e, because the ECO
+released the macros' LOCKED status with the cells that it had locked. The
+stage now releases only its own, and the item passes on run l3-f.

@@ -75,3 +75,36 @@ router's patches, so the router found every patched via again as a violation
 (1,166,326 at 30% of its first pass in l3-e, at 45.4 GB). The stage now
 extracts in a session of its own (`flow/eco_extract.tcl`) and the repair reads
 its SPEF (`runs/route_l3e.rst`).
+
+Slew on extracted wires (run l3-f)
+----------------------------------
+
+Run signoff-l3-e left 15 pins over the 0.32 ns slew limit at FF, all loads
+of one 55-pin fitter net driven by a BUFx10::
+
+   u_fitter/_29592_/A1                   320.0000  332.1759  -12.1759 (VIOLATED)
+
+The ECO's `repair_design` had listed that net among its slew violations
+and reported it repaired, but added no buffer. The resizer judges a net on
+its own wire estimate, while the routed net carries 14.9 fF of extracted
+wire beside 23 to 36 fF of pin load at SS and 28 to 42 fF at FF. The fast
+corner's input pins are about a fifth heavier than the slow corner's, so
+the net passed at SS (0.310 ns) and failed at FF. A threshold swap of the
+driver, probed on the final database, reached only 0.3306 ns.
+
+The stage now reads the timer's slew report at both corners on the flow's
+extraction, with the limit lowered by the 10% margin, and splits each net
+it finds: the half of its loads farther from the driver, along the longer
+side of the loads' box, moves to a new BUFx10 at their centre. Nets with
+fewer than four loads are left to `repair_design`, and clock nets to the
+clock stage. On the routed database of run l3-e the repair stage gave::
+
+   ECO: before, 5 nets within 10% of the 320 ps slew limit at SS or FF
+   ECO: slew on bist_active, 10 loads, 5 moved to eco_slew_buf017281 at (108.1, 169.2) um
+   ECO: slew on u_ingest/_0113_, 2 loads, left to repair_design
+   ECO: slew on pilot_wr_data[86], 5 loads, 3 moved to u_pilot_buffer/eco_slew_buf117282 at (99.2, 171.2) um
+   ECO: slew on u_fitter/net12404, 55 loads, 27 moved to u_fitter/eco_slew_buf217283 at (51.8, 47.3) um
+   ECO: slew on pilot_wr_data[90], 5 loads, 3 moved to u_pilot_buffer/eco_slew_buf317284 at (98.9, 171.9) um
+
+That trial stopped after the repair stage, and the routed result comes from
+the whole run l3-f (`runs/signoff_l3f.rst`).

@@ -140,3 +140,13 @@ cause and fix of each.
      - 0 (router)
      - 15,914
      - route_l3e
+   * - l3-f
+     - be95ec3 (started at 520d0e2), frozen RTL of bc96e23, one `make signoff` from a clean checkout and an empty build folder
+     - GDS, views, own checks and sign-off, SIGNOFF PASS (signoff-l3-f)
+     - -21.5 (global route); -22.8 extracted before the ECO, +5.8 after
+     -
+     - +2.9 ps func and shift after the ECO (flow's extraction)
+     - 0
+     - 0 (router)
+     - 15,915
+     - signoff_l3f

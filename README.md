@@ -11,70 +11,77 @@ macros, full scan, memory BIST and an IEEE 1149.1 TAP.
 
 ![routed layout of run l3-e without fill: the macro row along the north edge with its channels, the logic band below with the profile macro, and the M7 to M9 straps](runs/route_l3e.png)
 
-## Release 1.0
+The picture is of run l3-e. Run l3-f differs from it by four buffers.
 
-Release 1.0 is commit eb8f1bf. Its figures come from `make signoff` at commit 966749e, run on the build of run l3-e
-(`runs/route_l3e.rst`, `runs/signoff_l3e.rst`), and the commits between the
-two change documents only. The design is not signed off:
+## Release 1.1
 
-    SIGNOFF OPEN corvallis_afc (not signed off): 27 passed; open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+Release 1.1 is the commit that adds this section. Its figures come from one `make signoff` from a clean checkout into an
+empty build folder (run l3-f, `runs/signoff_l3f.rst`). The run started at commit 520d0e2, and during global
+routing the checkout was brought forward to commit be95ec3, which changes only the timing-model writer and a
+comment in its check, before either was read. Every file that the run read is therefore that of be95ec3, and
+the commits from be95ec3 to the release change documents only. The design is signed off:
 
-- electrical, open: 15 pins over the 0.32 ns slew limit at FF only, worst
-  0.3322 ns, all loads of one 55-pin net in the fitter. It stands in
-  `signoff/pending` after three attempts (repair on placement estimates, on
-  global-route and extracted parasitics, and a threshold swap of its driver
-  probed on the final database, 0.3306 ns). The next attempt splits the net
-  in the ECO stage.
-- The first whole run of the same build (signoff-l3-e, `make signoff` started at commit
-  8c8a325) had also failed crossings in shift mode, where `scan_en` is
-  now free and `test_mode` bypasses the reset synchronizers. The
-  configuration's reset-bypass entry now covers shift mode, and crossings
-  passes in the run above.
+    SIGNOFF PASS corvallis_afc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Three of the project's own checks fail in the same `make signoff`, each
-listed with its cause in the verification plan (Listed misses): the
-four-state check finds 12 `scan_out` bits unknown after reset on the final
-netlist, the timing models are 5 to 20 ps optimistic at their inputs, and
-the ten macros lost their LOCKED status in the ECO (positions unchanged).
-Commit bf22072, after the release, fixes the last in `flow/eco.tcl`; no run
-has used it yet. Later commits change documents only.
-`signoff run --release` was not run, because items remain open.
+`signoff run --release` was started on the same build after this run, and its result is recorded
+in the commit after the release.
+
+The FF slew that kept release 1.0 open is closed. The ECO now splits every
+net whose extracted slew comes within 10% of the limit at SS or FF, and the
+worst pin is at 0.2764 ns at FF (0.3322 ns in release 1.0).
+
+Two of the project's own checks still fail in the same `make signoff`, which
+therefore ends with exit status 1. Each is listed with its cause in the
+verification plan (Listed misses):
+
+- `make xcheck-final`: 12 `scan_out` bits are unknown after reset on the
+  final netlist, because their chains end on flops without a reset. The 11
+  control outputs are never unknown.
+- `make check-timing-models`: the 68 input arcs of the timing models are 5.3
+  to 20.3 ps optimistic (126 ps on `scan_en` in shift), because OpenROAD's
+  model writer leaves the SDC's 5% derates out of them. Without the derates
+  they agree with the block to 0.001 ps. The 32 clock-to-output arcs agree
+  to 0.29 to 0.53 ps. The integration notes give the margin that the top
+  level must keep on the block's inputs.
+
+Release 1.0 (commit eb8f1bf, figures from commit 966749e on run l3-e) was
+not signed off. Its open item was the FF slew on one fitter net.
 
 ## Targets and results
 
-Figures come from the sign-off command on the final database of run l3-e
-(runs signoff-l3-e and the final one of commit 966749e, which agree in every
-figure) and from the own steps of the same `make signoff`, unless a row names
-another run.
+Figures come from the sign-off command on the final database of run l3-f
+(signoff-l3-f) and from the own steps of the same `make signoff`, unless a
+row names another run. Run l3-f repeated l3-e up to the ECO, so the figures
+named l3-e hold for both.
 
 | target | limit | result | run |
 |---|---|---|---|
-| core clock `clk`, setup | 983.04 MHz (1.017253 ns), no violation | +5.8 ps at SS in func, capture and bist; +136 ps at TT, +199 ps at FF; shift +2.21 ns | signoff-l3-e |
-| hold, every mode | no violation | +6.2 ps at SS, +4.6 ps at TT, +2.9 ps at FF, on register paths | signoff-l3-e |
-| symbol time (`symbol_cycles`) | at most 140,000 cycles | 73,024 | signoff-l3-e, bench |
-| derotator latency (`derotator_latency`) | at most 12 cycles | 11 | signoff-l3-e, bench |
-| BIST on all ten macros (`bist_cycles`) | at most 50,000 cycles | 5,147 to 5,163 on the RTL; the bist and bist_fault runs pass on the synthesized and the final netlist | signoff-l3-e, bench and gatesim |
+| core clock `clk`, setup | 983.04 MHz (1.017253 ns), no violation | +5.8 ps at SS in func, capture and bist; +136 ps at TT, +199 ps at FF; shift +2.21 ns | signoff-l3-f |
+| hold, every mode | no violation | +6.2 ps at SS, +4.6 ps at TT, +2.9 ps at FF, on register paths | signoff-l3-f |
+| symbol time (`symbol_cycles`) | at most 140,000 cycles | 73,024 | signoff-l3-f, bench |
+| derotator latency (`derotator_latency`) | at most 12 cycles | 11 | signoff-l3-f, bench |
+| BIST on all ten macros (`bist_cycles`) | at most 50,000 cycles | 5,147 to 5,163 on the RTL; the bist and bist_fault runs pass on the synthesized and the final netlist | signoff-l3-f, bench and gatesim |
 | correlator lanes | 3 to 6 | 3 | synth-l3 |
-| synthesized cells | at most 150,000 (1.5 x 100,000) | 118,817 (110,228 without buffers and ties) | signoff-l3-e, size |
-| code coverage | 90% of lines and of branches | 99.5% of lines, 98.5% of branches | signoff-l3-e, coverage |
-| mutants | 85% of 30, 70% of 20 in control logic | 90% (27 of 30), control 90% (18 of 20) | signoff-l3-e, mutants |
-| die and core | 286.2 x 192.24 um die, 1.5:1 core | 286.2 x 192.24 um die (55,019 um2), 281.88 x 187.92 um core (1.50) | signoff-l3-e, goals |
+| synthesized cells | at most 150,000 (1.5 x 100,000) | 118,817 (110,228 without buffers and ties) | signoff-l3-f, size |
+| code coverage | 90% of lines and of branches | 99.5% of lines, 98.5% of branches | signoff-l3-f, coverage |
+| mutants | 85% of 30, 70% of 20 in control logic | 90% (27 of 30), control 90% (18 of 20) | signoff-l3-f, mutants |
+| die and core | 286.2 x 192.24 um die, 1.5:1 core | 286.2 x 192.24 um die (55,019 um2), 281.88 x 187.92 um core (1.50) | signoff-l3-f, goals |
 | starting utilization | 52% | 51.6% after taps | `make check-layout` |
 | SLVT share | at most 25% of cells | 21.7% of cells, 19.5% of cell area | `make check-layout` |
 | hold buffers | under 8% of cell area | 1,680 buffers, 0.77% of cell area | `make check-layout` |
 | scan chains | 16, lengths within 2% | 16 chains of 694 and 695 flops (0.14%), one lockup latch; shift simulation of every chain on the final netlist passes | `make check-scan-final scan-shift` |
 | macro clock lead (review finding R9) | about 60 ps at FF | 42.7 to 55.5 ps at the pilot macros, 66.5 at the tap store, 70.3 at the profile macro; every macro input meets hold | `make clock-report`, signoff-l3-e |
-| clock skew and balance | | skew 47.8 ps; `aclk` mean arrival 6.9 ps ahead of `clk` at SS and 10.9 ps at FF (41 ps behind in signoff-l3-a) | signoff-l3-e |
-| global routing | no overflow | no overflow on M2 to M7, M2 at 49.1% of its capacity | l3-e |
-| detailed routing | no violation | 0 router violations; sign-off finds 0 shorts and 0 opens of 123,245 nets | l3-e, signoff-l3-e |
-| DRC, LVS, GDS | clean | drc and lvs pass (the kit has no device deck; the drc deck ran on 116 of 580 windows) | signoff-l3-e |
-| power at full load | | 94.6 mW at SS, 50.9 mW of it the macros' estimate | signoff-l3-e |
-| static IR drop | at most 2.4% | 1.68% on VDD, 1.31% on VSS (4.67% and 4.23% on the old grid) | signoff-l3-e, `runs/ir_grid.rst` |
-| slew | at most 0.32 ns | 15 pins over at FF, worst 0.3322 ns, on one fitter net; SS and TT pass | signoff-l3-e, pending |
-| port buffers | every port buffered | every port buffered (666 buffers) | signoff-l3-e |
+| clock skew and balance | | skew 47.8 ps; `aclk` mean arrival 6.9 ps ahead of `clk` at SS and 10.9 ps at FF (41 ps behind in signoff-l3-a) | signoff-l3-e; the `aclk` figures repeat in signoff-l3-f |
+| global routing | no overflow | no overflow on M2 to M7, M2 at 49.1% of its capacity | l3-e, l3-f |
+| detailed routing | no violation | 0 router violations; sign-off finds 0 shorts and 0 opens of 123,245 nets | l3-f, signoff-l3-f |
+| DRC, LVS, GDS | clean | drc and lvs pass (the kit has no device deck; the drc deck ran on 116 of 580 windows) | signoff-l3-f |
+| power at full load | | 94.6 mW at SS, 50.9 mW of it the macros' estimate | signoff-l3-f; macro share from signoff-l3-e |
+| static IR drop | at most 2.4% | 1.68% on VDD, 1.31% on VSS (4.67% and 4.23% on the old grid) | signoff-l3-f, `runs/ir_grid.rst` |
+| slew | at most 0.32 ns | 0 pins over; worst 0.2764 ns at FF, 0.2735 ns at SS (0.3322 ns at FF in signoff-l3-e) | signoff-l3-f |
+| port buffers | every port buffered | every port buffered (666 buffers) | signoff-l3-f |
 | M7 tracks left to signals | at least 50% | 51.9%, the reserved third of M7 empty | `make check-layout` |
-| timing models against the block | | inputs 5.3 to 20.3 ps optimistic (126 ps on `scan_en` in shift), outputs 3.8 to 9.9 ps pessimistic | `make check-timing-models` |
-| CI time | about 20 minutes | 11 minutes, from 51 before timing-driven placement left CI | dry runs of `.ci/run` |
+| timing models against the block | | inputs 5.3 to 20.3 ps optimistic (126 ps on `scan_en` in shift), the SDC derate; outputs within 0.29 to 0.53 ps | `make check-timing-models` |
+| CI time | about 20 minutes | 11 to 13 minutes, from 51 before timing-driven placement left CI | dry runs of `.ci/run` |
 
 ## Status
 
@@ -84,14 +91,16 @@ Closed:
 - RTL of every unit at full size, `LANES` = 3, frozen at commit bc96e23
 - self-checking testbench with eleven runs, passing on the RTL and, in sign-off's gate-level runs, on the synthesized and the final netlist
 - code coverage and mutants above their bars
-- setup and hold in every mode and corner, the shorts at the macro row, the static drop, the port buffers and the clock balance, each fixed at its cause and passed in signoff-l3-e
+- setup and hold in every mode and corner, the shorts at the macro row, the static drop, the port buffers and the clock balance, each fixed at its cause and passed in signoff-l3-e and signoff-l3-f
+- the FF slew on one fitter net, split in the ECO and passed in signoff-l3-f
+- SIGNOFF PASS from one `make signoff` on a clean checkout (run l3-f)
 - 16 scan chains with their chain file, STIL definition and shift simulation on the final netlist
 - flow from RTL to GDS with the timing ECO on the routed database, from a clean build folder in `make signoff`
-- the hand-off views, built from the ECO's database and checked (`views: 33 passed`)
+- the hand-off views, built from the ECO's database and checked (`views: 33 passed`), the timing models without the SDC's output load
+- `make check-layout`, with the macros' LOCKED status kept through the ECO
 
 Open:
-- the FF slew on one fitter net (pending, above)
-- `make xcheck-final`, `make check-timing-models` and the macros' lock in `make check-layout`, listed in the verification plan; the lock is fixed in the flow after the release, not yet run
+- `make xcheck-final` and `make check-timing-models`, listed in the verification plan and above
 - the per-layer share of the final IR drop was not measured on the new routed database (`runs/ir_grid.rst`)
 - mutants 7, 21 and 25 survive (`doc/verification.rst`)
 
@@ -99,7 +108,7 @@ Open:
 
 The plan estimated about 50,000 placed instances. At `LANES` 3, the smallest
 value the specification accepts, synthesis gives 118,817 cells (110,228
-without buffers and ties), and the final layout of run l3-e places 122,896
+without buffers and ties), and the final layouts of runs l3-e and l3-f place 122,896
 cells with the taps and the buffers of the tree and the repairs, before fill. A lane is about 13,000 cells, and the fitter and the
 derotator about 23,000 each, because the arithmetic that the specification
 fixes (eight partial-product multipliers per lane, 36-bit accumulators, the
@@ -153,10 +162,10 @@ most of it in timing-driven global placement of 118,000 cells (about 34
 minutes). CI now places without timing (`GLOBAL_PLACE=flow/global_place_ci.tcl`,
 2.3 minutes at 4 threads), which changes none of the checks that it runs on
 the placed database, and runs the four-state check beside the others. Dry runs
-on a clean clone with an empty HOME, at the lowest CPU priority beside a flow
-run, passed in 11 minutes at commits 111187a and bf40eb8. The commits after
-bf40eb8 change documents, the sign-off configuration's crossing entry and
-the pending list, which CI reads but did not run again.
+on a clean clone with an empty HOME passed in 11 minutes at commits 111187a
+and bf40eb8 (at the lowest CPU priority beside a flow run), and in 13 minutes
+at commit 520d0e2 beside the flow run of l3-f. The commits after 520d0e2
+change the timing-model writer, which CI does not run, and documents.
 
 The block is flat, so the requirement's flat timing script across a hierarchy
 does not apply, and there is none.
