@@ -15,7 +15,7 @@ The picture is of run l3-e. Run l3-f differs from it by four buffers.
 
 ## Release 1.1
 
-Release 1.1 is the commit that adds this section. Its figures come from one `make signoff` from a clean checkout into an
+Release 1.1 is commit a38cb86. Its figures come from one `make signoff` from a clean checkout into an
 empty build folder (run l3-f, `runs/signoff_l3f.rst`). The run started at commit 520d0e2, and during global
 routing the checkout was brought forward to commit be95ec3, which changes only the timing-model writer and a
 comment in its check, before either was read. Every file that the run read is therefore that of be95ec3, and
@@ -23,8 +23,10 @@ the commits from be95ec3 to the release change documents only. The design is sig
 
     SIGNOFF PASS corvallis_afc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-`signoff run --release` was started on the same build after this run, and its result is recorded
-in the commit after the release.
+`signoff run signoff/corvallis_afc.toml --release` on the same build, after this run, also passed. Its
+record check compared the run's figures with `runs/signoff.csv`:
+
+    SIGNOFF PASS corvallis_afc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The FF slew that kept release 1.0 open is closed. The ECO now splits every
 net whose extracted slew comes within 10% of the limit at SS or FF, and the
@@ -81,7 +83,7 @@ named l3-e hold for both.
 | port buffers | every port buffered | every port buffered (666 buffers) | signoff-l3-f |
 | M7 tracks left to signals | at least 50% | 51.9%, the reserved third of M7 empty | `make check-layout` |
 | timing models against the block | | inputs 5.3 to 20.3 ps optimistic (126 ps on `scan_en` in shift), the SDC derate; outputs within 0.29 to 0.53 ps | `make check-timing-models` |
-| CI time | about 20 minutes | 11 to 13 minutes, from 51 before timing-driven placement left CI | dry runs of `.ci/run` |
+| CI time | about 20 minutes | 11 to 15 minutes, from 51 before timing-driven placement left CI | dry runs of `.ci/run` |
 
 ## Status
 
@@ -164,8 +166,8 @@ minutes). CI now places without timing (`GLOBAL_PLACE=flow/global_place_ci.tcl`,
 the placed database, and runs the four-state check beside the others. Dry runs
 on a clean clone with an empty HOME passed in 11 minutes at commits 111187a
 and bf40eb8 (at the lowest CPU priority beside a flow run), and in 13 minutes
-at commit 520d0e2 beside the flow run of l3-f. The commits after 520d0e2
-change the timing-model writer, which CI does not run, and documents.
+at commit 520d0e2 beside the flow run of l3-f, and in 15 minutes at the
+release commit a38cb86, at the lowest CPU priority beside the release run.
 
 The block is flat, so the requirement's flat timing script across a hierarchy
 does not apply, and there is none.
