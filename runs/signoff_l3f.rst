@@ -77,7 +77,7 @@ Own steps of the same `make signoff`
 `make signoff` therefore ended with exit status 1, on the two listed misses.
 
 After the run, `signoff run signoff/corvallis_afc.toml --release` on the same
-build passed as well (65 minutes beside a CI dry run), its record check
+build passed as well (51 minutes, beside a CI dry run), its record check
 comparing the figures with `runs/signoff.csv`::
 
    SIGNOFF PASS corvallis_afc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
