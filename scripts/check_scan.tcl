@@ -102,6 +102,7 @@ report clocks [expr {[llength $off_clock] == 0}] [expr {[llength $off_clock] ? \
 # port is reached. The elements are kept in shift order.
 set chains {}
 set broken {}
+set gated {}
 set visits {}
 set limit [expr {2 * [llength $scan_flops]}]
 for {set index 0} {$index < $want_chains} {incr index} {
@@ -136,6 +137,15 @@ for {set index 0} {$index < $want_chains} {incr index} {
         } elseif {[string match DLL* $master] && $pin eq "Q"} {
             set elements [linsert $elements 0 [list latch $inst]]
             set scan_pin D
+        } elseif {[llength $elements] == 0 && [string match AND2* $master] && $pin eq "Y"} {
+            # The scan-out gate: its B input must come from test_mode without inversion.
+            lassign [source_of [[$inst findITerm B] getNet]] gate_kind gate_name gate_inversions
+            if {$gate_kind ne "port" || $gate_name ne "test_mode" || $gate_inversions % 2} {
+                set status "has a gate [$inst getName] whose B input is not test_mode"
+                break
+            }
+            lappend gated $index
+            set scan_pin A
         } else {
             set status "reaches [$inst getName] ($master/$pin)"
             break
@@ -149,6 +159,13 @@ for {set index 0} {$index < $want_chains} {incr index} {
 }
 report chains [expr {[llength $broken] == 0}] [expr {[llength $broken] ? [join $broken ", "] : \
     "$want_chains chains, each from scan_in to scan_out of the same index"}]
+set ungated {}
+for {set index 0} {$index < $want_chains} {incr index} {
+    if {$index ni $gated} { lappend ungated "scan_out\[$index\]" }
+}
+report gate [expr {[llength $ungated] == 0}] [expr {[llength $ungated] ? \
+    "[llength $ungated] scan outputs without an AND gate on test_mode: [first_few $ungated]" : \
+    "every scan_out behind an AND gate on test_mode"}]
 
 # BALANCE
 set lengths {}
