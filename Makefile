@@ -140,8 +140,10 @@ $(VIEWS)/corvallis_afc.lef $(VIEWS)/corvallis_afc_m7_bands.txt &: $(BUILD)/final
 	@mkdir -p $(BUILD)/logs $(@D)
 	$(OPENROAD) flow/abstract.tcl > $(BUILD)/logs/abstract.log 2>&1 || { tail -20 $(BUILD)/logs/abstract.log; exit 1; }
 
+# Each model is written with the block's slacks in OpenROAD, and its setup and hold values are then fitted to
+# them under the SDC's derates in sta (flow/timing_model_fit.tcl, started by flow/timing_model.tcl).
 $(VIEWS)/corvallis_afc_%.lib: $(BUILD)/final.odb $(BUILD)/final_SS.spef $(BUILD)/final_FF.spef flow/timing_model.tcl \
-        $(wildcard flow/sdc/*.sdc)
+        flow/timing_model_fit.tcl $(wildcard flow/sdc/*.sdc)
 	@mkdir -p $(BUILD)/logs $(@D)
 	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(OPENROAD) flow/timing_model.tcl \
 	    > $(BUILD)/logs/timing_model_$*.log 2>&1 || { tail -20 $(BUILD)/logs/timing_model_$*.log; exit 1; }

@@ -20,8 +20,12 @@ failed=0
 # load table between its 2.88 and 5.76 fF points is off by at most 0.12 ps at SS, from the tables' curvature.
 # The model leaves out the delay of the output port's own wire, which was 0.3 to 0.5 ps on the final database
 # of run l3-e. 2 ps covers the three.
-# The derates are left out on purpose. write_timing_model sets them aside, and a derate applied to the model
-# reaches its clock-to-output delays but not its setup and hold values, so a gap at the inputs is the model's.
+# Both sessions keep the SDC's derates. write_timing_model sets them aside, and a derate applied to the model
+# reaches its clock-to-output delays but not its setup and hold values, so flow/timing_model_fit.tcl fits
+# every setup and hold value of the hand-off model to the block's derated slack. The input rows here are
+# among the fitted values, so they confirm that the fit reached the model as read by sta; they are not an
+# independent measure of it. Given the model as write_timing_model wrote it (views_raw/), the input rows fail
+# by 5 to 20 ps (126 ps on scan_en in shift at SS, run l3-f).
 tolerance=2.0
 
 result() {
