@@ -234,7 +234,7 @@ check-layout: $(BUILD)/final.odb $(BUILD)/taps.odb
 	CHECK_DB=$< $(OPENROAD) scripts/check_layout.tcl 2>&1 | grep -v "^\[\|^$$"; exit $${PIPESTATUS[0]}
 
 check-scan-final: $(BUILD)/final.odb
-	CHECK_DB=$< CHECK_CHAINS=$(BUILD)/scan_chains.txt $(OPENROAD) scripts/check_scan.tcl 2>&1 | grep -v "^\[\|^$$"; \
+	CHECK_DB=$< CHECK_CHAINS=$(BUILD)/scan_chains.txt CHECK_GATES=1 $(OPENROAD) scripts/check_scan.tcl 2>&1 | grep -v "^\[\|^$$"; \
 	    exit $${PIPESTATUS[0]}
 
 clock-report: $(BUILD)/final.odb $(BUILD)/final_SS.spef $(BUILD)/final_FF.spef

@@ -190,10 +190,40 @@ read_constraints $flow_dir/sdc/place.sdc
 set_propagated_clock [all_clocks]
 puts [format "ECO: before, func setup %.1f ps, hold %.1f ps; shift hold %.1f ps" $func_setup $func_hold $shift_hold]
 
+# SCAN-OUT GATES
+# Each chain ends on its last flop, and 12 of the 16 end on flops without a reset, so those scan_out ports were
+# unknown after reset in functional use (four-state check on the final netlist of run l3-f). Each scan_out
+# port buffer is fed through an AND gate with test_mode, which is 1 in shift and capture, so that the port is
+# 0 in functional use. The gates are added here on the routed design: added at scan stitching, they moved
+# placement enough that global routing overflowed after its repair (run l3-g).
+set scan_chains 16
+set test_mode_port [$block findBTerm test_mode]
+set test_mode_net [$test_mode_port getNet]
+set test_mode_loads [lmap iterm [$test_mode_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+if {[llength $test_mode_loads] != 1 || ![string match BUF* [[[lindex $test_mode_loads 0] getInst] getMaster] getName]]} {
+    error "test_mode does not reach a single port buffer"
+}
+set test_mode_net [[[[lindex $test_mode_loads 0] getInst] findITerm Y] getNet]
+set ungated {}
+for {set index 0} {$index < $scan_chains} {incr index} {
+    set port_net [[$block findBTerm "scan_out\[$index\]"] getNet]
+    set source ""
+    foreach iterm [$port_net getITerms] { if {[$iterm isOutputSignal]} { set source [$iterm getInst] } }
+    if {$source eq "" || ![string match BUF* [[$source getMaster] getName]]} {
+        error "scan_out\[$index\] is not driven by a port buffer"
+    }
+    set feed [[$source findITerm A] getNet]
+    set feeder ""
+    foreach iterm [$feed getITerms] { if {[$iterm isOutputSignal]} { set feeder [$iterm getInst] } }
+    if {$feeder ne "" && [string match scan_out_gate_* [$feeder getName]]} continue
+    lappend ungated [list $index $source]
+}
+puts "ECO: before, [llength $ungated] of $scan_chains scan_out ports without a test_mode gate"
+
 # The router runs in a session of its own on the repaired database, because beside the timer and the
 # extracted parasitics it ran out of the machine's 48 GB (killed at 46.7 GB in a trial on run signoff-l3-a).
 set status [open $build/eco_status.txt w]
-if {[llength $removals] == 0 && [llength $slew_nets] == 0 && $func_setup >= $setup_target && $func_hold >= $hold_margin &&
+if {[llength $ungated] == 0 && [llength $removals] == 0 && [llength $slew_nets] == 0 && $func_setup >= $setup_target && $func_hold >= $hold_margin &&
         $shift_hold >= $hold_margin} {
     puts "ECO: nothing to repair"
     puts $status "changes 0"
@@ -218,6 +248,22 @@ foreach inst [$block getInsts] {
 
 # REPAIR
 global_route -start_incremental
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+if {$gate_master eq "NULL"} { error "no AND2x2_ASAP7_75t_R" }
+foreach item $ungated {
+    lassign $item index buffer
+    set input [[$buffer findITerm A] getNet]
+    set gate [odb::dbInst_create $block $gate_master scan_out_gate_$index]
+    set gated [odb::dbNet_create $block scan_out_gated_$index]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $gated
+    [$gate findITerm A] connect $input
+    [$gate findITerm B] connect $test_mode_net
+    [$gate findITerm Y] connect $gated
+    lassign [$buffer getLocation] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+}
 foreach buffer $removals {
     set input [[$buffer findITerm A] getNet]
     set output [[$buffer findITerm Y] getNet]
@@ -233,7 +279,11 @@ foreach buffer $removals {
 }
 set split 0
 foreach net $slew_nets { incr split [split_net $net $split $split_min_loads] }
+# test_mode is released while the design is repaired, as at the port buffers, since the resizer leaves a
+# constant net alone and the gates add 16 loads to it.
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+set_case_analysis 0 [get_ports test_mode]
 # The split adds a buffer to the far loads' paths, so setup is judged again before its repair.
 lassign [view_slacks] func_setup func_hold
 puts [format "ECO: after the slew repair, func setup %.1f ps, hold %.1f ps" $func_setup $func_hold]

@@ -159,13 +159,16 @@ for {set index 0} {$index < $want_chains} {incr index} {
 }
 report chains [expr {[llength $broken] == 0}] [expr {[llength $broken] ? [join $broken ", "] : \
     "$want_chains chains, each from scan_in to scan_out of the same index"}]
+# The ECO stage adds the scan-out gates, so they are required on the final database only (CHECK_GATES=1).
 set ungated {}
 for {set index 0} {$index < $want_chains} {incr index} {
     if {$index ni $gated} { lappend ungated "scan_out\[$index\]" }
 }
-report gate [expr {[llength $ungated] == 0}] [expr {[llength $ungated] ? \
-    "[llength $ungated] scan outputs without an AND gate on test_mode: [first_few $ungated]" : \
-    "every scan_out behind an AND gate on test_mode"}]
+if {[info exists ::env(CHECK_GATES)] && $::env(CHECK_GATES)} {
+    report gate [expr {[llength $ungated] == 0}] [expr {[llength $ungated] ? \
+        "[llength $ungated] scan outputs without an AND gate on test_mode: [first_few $ungated]" : \
+        "every scan_out behind an AND gate on test_mode"}]
+}
 
 # BALANCE
 set lengths {}
