@@ -200,7 +200,7 @@ set scan_chains 16
 set test_mode_port [$block findBTerm test_mode]
 set test_mode_net [$test_mode_port getNet]
 set test_mode_loads [lmap iterm [$test_mode_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-if {[llength $test_mode_loads] != 1 || ![string match BUF* [[[lindex $test_mode_loads 0] getInst] getMaster] getName]]} {
+if {[llength $test_mode_loads] != 1 || ![string match BUF* [[[[lindex $test_mode_loads 0] getInst] getMaster] getName]]} {
     error "test_mode does not reach a single port buffer"
 }
 set test_mode_net [[[[lindex $test_mode_loads 0] getInst] findITerm Y] getNet]
