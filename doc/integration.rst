@@ -308,7 +308,19 @@ top of it (4 to 10 ps pessimistic on run l3-e). Without it the
 clock-to-output arcs agree with the block to 0.29 to 0.53 ps (run l3-f). The
 rest is the delay of the output port's own wire, which the models leave out.
 
-Until the models carry the derate, the top level must either time the
+On main after release 1.1, ``flow/timing_model.tcl`` writes each model
+with the block's derated slack on every setup and hold value, and
+``flow/timing_model_fit.tcl`` moves each value by what the model, under the
+mode's SDC with its derates, misses that slack by. On the final database of
+run l3-f, the fitted func and shift models at SS agree with the block to
+0.01 ps on every input arc of the check (the values moved by up to 35 ps in
+func and 126 ps in shift), and the clock-to-output arcs are unchanged. The
+check's input arcs are among the fitted values, so that agreement confirms
+the fit; it is not an independent measure. The reset inputs keep the values
+as written, since the SDC bounds them by set_max_delay alone. The fitted
+models have not yet come out of a whole ``make signoff`` run.
+
+For the models of release 1.1, the top level must either time the
 block's inputs flat, with the netlist and its SPEF, or keep 21 ps of margin
 on every input of the block (130 ps on ``scan_en`` in shift). The models also
 give output hold from the late clock-to-output table, so output hold at the

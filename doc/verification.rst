@@ -627,6 +627,22 @@ These own checks fail on the final database of run l3-f and stay in
   output load. The integration notes (Timing models) give the margin that
   the top level must keep.
 
+Fixes for both are on main after release 1.1, and neither has yet been
+through a whole ``make signoff``:
+
+- The ECO stage adds an AND gate with ``test_mode`` ahead of each
+  ``scan_out`` port buffer, and ``make check-scan-final`` fails a
+  ``scan_out`` without one (it failed all 16 on the stitched database of run
+  l3-f). The same gates added at scan stitching on l3-f's placement gave a
+  netlist that passed the four-state check and the scan shift run through all
+  16 chains, but the flow's global route then overflowed after its repair
+  (run l3-g, GRT-0116), so the gates moved to the ECO stage, which leaves the
+  routed design of run l3-f as it is.
+- The timing models' setup and hold values are fitted to the block's derated
+  slack (integration notes, Timing models). On run l3-f's database the fitted
+  func and shift models at SS pass the check's 26 arcs; the models as
+  written fail its input arcs as above.
+
 ``make check-layout`` failed ``macros.legal`` on run l3-e, because the ECO
 released the macros' LOCKED status with the cells that it had locked. The
 stage now releases only its own, and the item passes on run l3-f.

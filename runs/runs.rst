@@ -150,3 +150,24 @@ cause and fix of each.
      - 0 (router)
      - 15,915
      - signoff_l3f
+   * - l3-g
+     - 874493c, frozen RTL of bc96e23, `make signoff` from a clean checkout and an empty build folder, with an AND gate on ``test_mode`` at each ``scan_out`` added at scan stitching
+     - global route: the route before repair had no overflow, and the incremental route after repair stopped with GRT-0116 (congestion); the run stopped there
+     - -55.0 before the repair at global route, -21.6 after it (l3-f: -54.9 and -21.5)
+     -
+     - 42 hold buffers at global route
+     - GRT-0116 after the repair
+     -
+     -
+     - the gates moved to the ECO stage (commit 1c0f0e3)
+   * - l3-h
+     - e49e32c (a first start at 1c0f0e3 stopped on a Tcl bracket in the new ECO lines), `make signoff` on a copy of l3-f's build folder, whose stages up to detailed routing have the same inputs and were not run again
+     - ECO repair done (16 of 16 scan_out ports ungated before it; 78 cells added or resized, 161 nets to route, func setup -0.6 ps after the slew split and before setup repair); the ECO route was running when this table was written
+     - -22.8 extracted before the ECO
+     -
+     - -4.7 ps func, -5.3 ps shift before the ECO (flow's extraction)
+     -
+     -
+     -
+     - not yet recorded
+

@@ -101,8 +101,21 @@ Closed:
 - the hand-off views, built from the ECO's database and checked (`views: 33 passed`), the timing models without the SDC's output load
 - `make check-layout`, with the macros' LOCKED status kept through the ECO
 
+On main after release 1.1, not yet through a whole `make signoff` (each is listed in the verification plan,
+Listed misses):
+- the ECO stage adds an AND gate with `test_mode` ahead of each `scan_out` port buffer, so that the port is 0
+  in functional use, and `make check-scan-final` requires the gates; added at scan stitching instead, the gates
+  passed the four-state check and the scan shift run on l3-f's placement, but the flow's global route then
+  overflowed after its repair (run l3-g, GRT-0116)
+- the timing models' setup and hold values are fitted to the block's slack under the SDC's derates
+  (`flow/timing_model_fit.tcl`); on run l3-f's database the fitted func and shift models at SS pass the
+  check's 26 arcs, with the input arcs within 0.01 ps
+- run l3-h, `make signoff` on a copy of l3-f's build folder, whose stages up to detailed routing have the
+  same inputs, was started at commit e49e32c to run both through the ECO and sign-off; it had not finished
+  when this README was written, and none of its figures are used here
+
 Open:
-- `make xcheck-final` and `make check-timing-models`, listed in the verification plan and above
+- `make xcheck-final` and `make check-timing-models` fail on release 1.1 (run l3-f), listed in the verification plan and above
 - the per-layer share of the final IR drop was not measured on the new routed database (`runs/ir_grid.rst`)
 - mutants 7, 21 and 25 survive (`doc/verification.rst`)
 
