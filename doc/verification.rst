@@ -594,9 +594,12 @@ any miss.
        on the same database and SPEF: input setup and hold on a pilot, an
        AXI4-Lite, the TDI and a scan input (and ``scan_en`` in shift), and
        clock-to-output on a derotated, an AXI4-Lite, the TDO and a scan
-       output, within 2 ps
+       output, within 2 ps, except that the scan output must have no arc in
+       func and bist, where its ``test_mode`` gate holds it at 0
      - a model whose one clock-to-output table was scaled by 1.01 (-6.98 ps
-       against -1.20 ps before) and a missing model
+       against -1.20 ps before), a missing model, and the ungated database
+       and models of run l3-f in func at SS (``scan_out[0]`` with an arc of
+       221.7 ps)
    * - ``scripts/check_views.sh``
      - the hand-off folder: every view present and not empty, the abstract
        with every port, M7 obstructions that stay out of the reserved bands,

@@ -8,8 +8,8 @@ database=${CHECK_DB:-$build/final.odb}
 parasitics=${CHECK_PARASITICS:-spef}
 out=${CHECK_OUT:-build/timing_models}
 threads=${CHECK_THREADS:-4}
-modes="func shift capture bist"
-corners="SS FF"
+modes=${CHECK_MODES:-func shift capture bist}
+corners=${CHECK_CORNERS:-SS FF}
 passed=0
 failed=0
 
@@ -55,6 +55,10 @@ for mode in $modes; do
     expected=""
     for port in $inputs; do expected="$expected $port:setup $port:hold"; done
     for port in $outputs; do expected="$expected $port:output"; done
+
+    # The scan_out gate holds the port at 0 wherever test_mode is 0, so func and bist must show no arc there.
+    absent=""
+    if [ "$mode" = func ] || [ "$mode" = bist ]; then absent="scan_out[0]:output"; fi
 
     for corner in $corners; do
         name=${mode}_$corner
@@ -104,7 +108,7 @@ for mode in $modes; do
                 ok*) result 0 "$line" ;;
                 *) result 1 "$line" ;;
             esac
-        done < <(awk -v mode="$mode" -v corner="$corner" -v expected="$expected" -v tolerance="$tolerance" '
+        done < <(awk -v mode="$mode" -v corner="$corner" -v expected="$expected" -v absent="$absent" -v tolerance="$tolerance" '
             function number(text) { return text ~ /^-?[0-9]+(\.[0-9]+)?$/ }
             function row(status, port, kind, block, model, difference, note) {
                 label = kind == "output" ? "clock-to-output" : "input " kind
@@ -127,6 +131,8 @@ for mode in $modes; do
                 }
             }
             END {
+                split(absent, held, " ")
+                for (i in held) is_absent[held[i]] = 1
                 count = split(expected, arcs, " ")
                 for (i = 1; i <= count; i++) {
                     key = arcs[i]
@@ -139,6 +145,9 @@ for mode in $modes; do
                         row("FAIL", port, kind, "-", "-", "-", "figures missing or repeated")
                     } else if (b == "unparsed" || m == "unparsed") {
                         row("FAIL", port, kind, "-", "-", "-", "unparsed figures")
+                    } else if (key in is_absent) {
+                        if (b == "none" && m == "none") row("ok", port, kind, "none", "none", "-", "held by the test_mode gate")
+                        else row("FAIL", port, kind, b, m, "-", "a path where the test_mode gate should hold the port")
                     } else if (b == "none" && m == "none") {
                         if (kind == "hold") row("ok", port, kind, "none", "none", "-", "no hold check in the block or the model")
                         else row("FAIL", port, kind, "none", "none", "-", "no path in this mode")
