@@ -247,6 +247,16 @@ clock-report: $(BUILD)/final.odb $(BUILD)/final_SS.spef $(BUILD)/final_FF.spef
 scan-shift: $(BUILD)/final.v
 	scripts/scan_shift.sh $(BUILD)/final.v $(BUILD)/scan_chains.txt
 
+# Static IR drop by layer group, rerun from the inputs of the sign-off IR analysis
+.PHONY: ir-layers
+ir-layers: private THREADS = 1
+ir-layers:
+	@mkdir -p $(BUILD)/reports
+	@for net in VDD VSS; do \
+	    IR_DIR=$(SIGNOFF_OUT)/full/ir IR_NET=$$net IR_REPORT=$(BUILD)/reports/ir_layers_$$net.txt \
+	        $(OPENROAD) scripts/ir_layers.tcl || exit 1; \
+	done
+
 # VERIFICATION
 SIGNOFF_CONFIG := signoff/corvallis_afc.toml
 SIGNOFF_OUT    := build/signoff

@@ -600,6 +600,13 @@ any miss.
        against -1.20 ps before), a missing model, and the ungated database
        and models of run l3-f in func at SS (``scan_out[0]`` with an arc of
        221.7 ps)
+   * - ``scripts/ir_layers.tcl``
+     - the static drop with each layer group of the grid made near ideal, from
+       the inputs of sign-off's IR step, after a baseline that must equal
+       sign-off's worst drop within 0.1 mV (``make ir-layers``)
+     - an empty folder, a sign-off script without its layer resistances, a
+       sign-off report whose worst drop was edited to 12 mV, and a run
+       stopped by its time limit
    * - ``scripts/check_views.sh``
      - the hand-off folder: every view present and not empty, the abstract
        with every port, M7 obstructions that stay out of the reserved bands,

@@ -159,6 +159,57 @@ own analysis of its final database (run signoff-l3-e) gives::
      - 1.68
      - 1.31
 
-The per-layer table above was made with OpenROAD's analysis on the routed
-database of signoff-l3-a. It was not repeated on the new routed database, so
-the layer shares of the final 1.68% are not measured.
+Layer shares on the final layout
+--------------------------------
+
+``make ir-layers`` (``scripts/ir_layers.tcl``) repeats the analysis of the
+layer shares on the final layout. It reads the inputs that sign-off's own IR
+step used (instance powers, layer resistances, bump points and database),
+runs OpenROAD's static analysis once with them and stops unless that baseline
+agrees with sign-off's worst drop within 0.1 mV. It then runs once more for
+each layer group, with that group at 1e-4 of its resistance. M3 carries only
+via landing pads on the supply nets and is left at its resistance in every
+run. We ran it on signoff-l3-f, whose layout differs from the later ones only
+by the ECO's cells, and both baselines equalled sign-off's to the microvolt.
+
+.. list-table:: Worst drop with each layer group ideal, signoff-l3-f (mV)
+   :header-rows: 1
+
+   * - layers made ideal
+     - VDD
+     - VSS
+   * - none (worst drop)
+     - 10.56
+     - 8.24
+   * - M1, M2 and V1 (rails)
+     - 8.69
+     - 7.35
+   * - V2 to V4 (rail via stacks)
+     - 9.78
+     - 7.72
+   * - M4
+     - 9.12
+     - 8.00
+   * - M5 and V5
+     - 8.76
+     - 6.38
+   * - M6 and V6
+     - 5.65
+     - 5.84
+   * - M7 and V7
+     - 6.34
+     - 5.62
+   * - M8 and V8
+     - 5.40
+     - 5.50
+   * - M9
+     - 9.04
+     - 5.60
+
+On VDD the drop is shared by M6, M7 and M8, each worth 4 to 5 mV, and the
+rails, the via stacks, M4, M5 and M9 hold 0.8 to 1.9 mV each. The VDD falls
+agree with the estimate for the new grid above within 1 mV, except that M4
+holds 1.4 mV (0.5 estimated). On VSS no group holds more than 2.7 mV. Each
+row is a run of its own and the worst point moves between them, so the falls
+overlap and add up to more than the drop. One analysis took about 2 minutes
+on one thread and 3.5 GB.
