@@ -162,12 +162,12 @@ cause and fix of each.
      - the gates moved to the ECO stage (commit 1c0f0e3)
    * - l3-h
      - e49e32c (a first start at 1c0f0e3 stopped on a Tcl bracket in the new ECO lines), `make signoff` on a copy of l3-f's build folder, whose stages up to detailed routing have the same inputs and were not run again
-     - ECO repair done (16 of 16 scan_out ports ungated before it; 78 cells added or resized, 161 nets to route, func setup -0.6 ps after the slew split and before setup repair); the ECO route was running when this table was written
-     - -22.8 extracted before the ECO
+     - GDS, views, own checks and sign-off, SIGNOFF PASS (signoff-l3-h); the ECO gated all 16 scan_out ports; the timing-model check failed its 4 scan_out rows in func and bist, where the gate leaves no arc
+     - -22.8 extracted before the ECO, +5.8 after
      -
-     - -4.7 ps func, -5.3 ps shift before the ECO (flow's extraction)
-     -
-     -
-     -
-     - not yet recorded
+     - +2.9 ps (sign-off)
+     - 0
+     - 0 (router)
+     - 15,916
+     - signoff_l3h
 
