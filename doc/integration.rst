@@ -295,37 +295,29 @@ and on a derotated, an AXI4-Lite, the TDO and a scan output.
 
 OpenROAD's model writer leaves the SDC's 5% derates out of the input setup
 and hold checks, while the top level's derate reaches the models'
-clock-to-output arcs. Their input checks are therefore optimistic by about
-5% of the clock insertion delay plus the data path. With the derates removed
-on both sides, every input arc of the check agreed with the block to 0.001 ps
-(func SS and FF, shift SS, on the final database of run l3-e), so the gap is
-the derate alone. In ``make signoff`` of run l3-f the input checks were
-5.3 to 20.3 ps optimistic (126 ps on ``scan_en``'s setup in shift at SS).
+clock-to-output arcs. Written as they come from the writer, the input checks
+were 5.3 to 20.3 ps optimistic (126 ps on ``scan_en``'s setup in shift at
+SS, run l3-f). ``flow/timing_model.tcl`` therefore records the block's
+derated slack on every setup and hold value, and
+``flow/timing_model_fit.tcl`` moves each value by what the model, under the
+mode's SDC with its derates, misses that slack by. The values moved by up to
+35 ps in func and 126 ps in shift. The reset inputs keep the values as
+written, since the SDC bounds them by set_max_delay alone.
+
+In ``make signoff`` of run l3-i every input arc of the check agrees with the
+block within 0.01 ps in every mode at SS and FF. These arcs are among the
+fitted values, so the agreement confirms that the fit reached the models; it
+is not an independent measure of them. The models give output hold from the
+late clock-to-output table, so output hold at the top reads about 22 ps
+better than the block's own (func, SS, on a development database).
 
 The SDC's output load (4 fF) is kept out of the models, because the writer
 had built it into every output table and the top level's load then came on
 top of it (4 to 10 ps pessimistic on run l3-e). Without it the
-clock-to-output arcs agree with the block to 0.29 to 0.53 ps (run l3-f). The
+clock-to-output arcs agree with the block to 0.29 to 0.45 ps (run l3-i). The
 rest is the delay of the output port's own wire, which the models leave out.
-
-On main after release 1.1, ``flow/timing_model.tcl`` writes each model
-with the block's derated slack on every setup and hold value, and
-``flow/timing_model_fit.tcl`` moves each value by what the model, under the
-mode's SDC with its derates, misses that slack by. On the final database of
-run l3-f, the fitted func and shift models at SS agree with the block to
-0.01 ps on every input arc of the check (the values moved by up to 35 ps in
-func and 126 ps in shift), and the clock-to-output arcs are unchanged. The
-check's input arcs are among the fitted values, so that agreement confirms
-the fit; it is not an independent measure. The reset inputs keep the values
-as written, since the SDC bounds them by set_max_delay alone. The fitted
-models have not yet come out of a whole ``make signoff`` run.
-
-For the models of release 1.1, the top level must either time the
-block's inputs flat, with the netlist and its SPEF, or keep 21 ps of margin
-on every input of the block (130 ps on ``scan_en`` in shift). The models also
-give output hold from the late clock-to-output table, so output hold at the
-top reads about 22 ps better than the block's own (func, SS, on a
-development database).
+In func and bist the scan outputs have no arc, because their ``test_mode``
+gates hold them at 0.
 
 Resets
 ------
@@ -450,9 +442,8 @@ or a clock controller of the top level, and the view does not describe it.
 
 Every scan port meets its budget in every mode and corner of run
 signoff-l3-e, so the tester needs no extra hold on any ``scan_in`` bit.
-Outside test mode ``scan_out`` carries the last flop of each chain, and 12 of
-the 16 bits are unknown after reset, so the top level must not use
-``scan_out`` outside test mode.
+Each ``scan_out`` passes an AND gate with ``test_mode`` ahead of its port
+buffer, so the outputs are 0 outside test mode.
 
 Memory BIST
 ~~~~~~~~~~~

@@ -164,7 +164,7 @@ Ports
      - out
      - 16
      - ``clk``
-     - scan chain outputs, low until the chains are inserted
+     - scan chain outputs, 0 while ``test_mode`` is 0
    * - ``scan_en``
      - in
      - 1

@@ -405,7 +405,8 @@ The RTL declares ``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en`` and
 ``test_mode``. Scan flops and 16 chains of equal length (within 2%) are
 inserted after synthesis and stitched in placement order after global
 placement. A lockup latch is placed wherever a chain passes between the
-``clk`` and ``aclk`` trees. The TAP flops, the reset synchronizers and the
+``clk`` and ``aclk`` trees. Each ``scan_out`` passes an AND gate with
+``test_mode`` ahead of its port buffer, so the port is 0 in functional use. The TAP flops, the reset synchronizers and the
 BIST start synchronizer stay off the chains. The TAP must keep working while
 the chains shift, and a synchronizer stage must never take scan data. In ``test_mode`` each reset
 synchronizer passes its port's reset straight through, and every clock gate is

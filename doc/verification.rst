@@ -619,39 +619,27 @@ any miss.
 Listed misses
 -------------
 
-These own checks fail on the final database of run l3-f and stay in
-``make signoff`` as they are.
+No own check fails on run l3-i. Two failed on release 1.1 (run l3-f) and
+were fixed at their causes:
 
-- ``make xcheck-final``: 12 of the 16 ``scan_out`` bits are unknown in every
+- ``make xcheck-final`` found 12 of the 16 ``scan_out`` bits unknown in every
   cycle after reset, because those chains end on flops without a reset and
-  ``scan_out`` carries the last flop of its chain outside shift too. The 11
-  control outputs are never unknown. The specification does not define
-  ``scan_out`` outside test mode, so the top level must not use it there. A
-  gate on ``test_mode`` at each ``scan_out`` port would make the bits known,
-  and would be a change at scan stitching.
-- ``make check-timing-models``: the 68 input setup and hold arcs are over the
-  2 ps tolerance, 5 to 20 ps optimistic (126 ps on ``scan_en`` in shift),
-  because the model writer leaves the SDC's derates out of them. With the
-  derates removed on both sides they agree to 0.001 ps (run l3-e). The 32
-  clock-to-output arcs pass since the models are written without the SDC's
-  output load. The integration notes (Timing models) give the margin that
-  the top level must keep.
-
-Fixes for both are on main after release 1.1, and neither has yet been
-through a whole ``make signoff``:
-
-- The ECO stage adds an AND gate with ``test_mode`` ahead of each
-  ``scan_out`` port buffer, and ``make check-scan-final`` fails a
-  ``scan_out`` without one (it failed all 16 on the stitched database of run
-  l3-f). The same gates added at scan stitching on l3-f's placement gave a
-  netlist that passed the four-state check and the scan shift run through all
-  16 chains, but the flow's global route then overflowed after its repair
-  (run l3-g, GRT-0116), so the gates moved to the ECO stage, which leaves the
-  routed design of run l3-f as it is.
-- The timing models' setup and hold values are fitted to the block's derated
-  slack (integration notes, Timing models). On run l3-f's database the fitted
-  func and shift models at SS pass the check's 26 arcs; the models as
-  written fail its input arcs as above.
+  ``scan_out`` carried the last flop of its chain outside shift too. The ECO
+  stage now adds an AND gate with ``test_mode`` ahead of each ``scan_out``
+  port buffer, and ``make check-scan-final`` fails a ``scan_out`` without
+  one (it failed all 16 on the stitched database of l3-f). The same gates
+  added at scan stitching passed the four-state check and the scan shift run
+  on l3-f's placement, but the flow's global route then overflowed after its
+  repair (run l3-g, GRT-0116), so the gates went to the ECO stage. Runs l3-h
+  and l3-i pass the four-state check on the final netlist.
+- ``make check-timing-models`` found the 68 input setup and hold arcs 5 to
+  20 ps optimistic (126 ps on ``scan_en`` in shift), because the model
+  writer leaves the SDC's derates out of them. The hand-off models now have
+  every setup and hold value fitted to the block's derated slack
+  (integration notes, Timing models). The models as written still fail the
+  input arcs. On run l3-h the check failed four more rows, ``scan_out[0]``
+  in func and bist, where the new gate leaves no arc in block or model. The
+  check now requires that arc to be absent there.
 
 ``make check-layout`` failed ``macros.legal`` on run l3-e, because the ECO
 released the macros' LOCKED status with the cells that it had locked. The

@@ -170,4 +170,14 @@ cause and fix of each.
      - 0 (router)
      - 15,916
      - signoff_l3h
+   * - l3-i
+     - e3137a6 (started at c1b4f48), frozen RTL of bc96e23, one `make signoff` from a clean checkout and an empty build folder; detailed routing was killed by the kernel's out-of-memory killer beside l3-h's sign-off, and make went on from it in a second start
+     - GDS, views, own checks and sign-off, SIGNOFF PASS (signoff-l3-i), every own step passing; release 1.2
+     - -21.5 (global route); -22.8 extracted before the ECO, +5.8 after
+     -
+     - +2.9 ps (sign-off)
+     - 0
+     - 0 (router)
+     - 15,916
+     - signoff_l3i
 

@@ -9,80 +9,82 @@ Each loop drives an NCO derotator on the 122.88 Msps sample stream ahead of
 channel estimation. It is one flat block on ASAP7 at 983.04 MHz, with ten SRAM
 macros, full scan, memory BIST and an IEEE 1149.1 TAP.
 
-![routed layout of run l3-e without fill: the macro row along the north edge with its channels, the logic band below with the profile macro, and the M7 to M9 straps](runs/route_l3e.png)
+![routed layout of run l3-i without fill and filler cells: the macro row along the north edge with its channels, the logic band below with the profile macro, and the M7 and M9 straps](runs/route_l3i.png)
 
-The picture is of run l3-e. Run l3-f differs from it by four buffers.
+The picture is of run l3-i, drawn by `flow/picture.py` from its final DEF.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit a38cb86. Its figures come from one `make signoff` from a clean checkout into an
-empty build folder (run l3-f, `runs/signoff_l3f.rst`). The run started at commit 520d0e2, and during global
-routing the checkout was brought forward to commit be95ec3, which changes only the timing-model writer and a
-comment in its check, before either was read. Every file that the run read is therefore that of be95ec3, and
-the commits from be95ec3 to the release change documents only. The design is signed off:
+Release 1.2 is the commit that first carries this section. Its figures come from one `make signoff` from a clean checkout into an
+empty build folder (run l3-i, `runs/signoff_l3i.rst`). The run started at commit c1b4f48. During global
+routing the checkout was brought forward to commit e3137a6, which changes only the timing-model check and the
+verification plan, before either was read. Detailed routing was ended six minutes in by the kernel's
+out-of-memory killer, because the sign-off command of run l3-h was running beside it. `make signoff` was then
+started again in the same checkout and build folder, and it went on from detailed routing with the earlier
+stages as they were. Every file that the run read is therefore that of e3137a6. The commits from e3137a6 to
+the release add `make ir-layers`, which `make signoff` does not run, and change documents. The design is
+signed off, and every own step of the same `make signoff` passed:
 
     SIGNOFF PASS corvallis_afc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    make signoff: every step passed
 
-`signoff run signoff/corvallis_afc.toml --release` on the same build, after this run, also passed. Its
-record check compared the run's figures with `runs/signoff.csv`:
+`signoff run signoff/corvallis_afc.toml --release -j 5` on the same build folder ran beside the sign-off
+step of this run, once that step had started, and passed. Its record check compared the figures with
+`runs/signoff.csv` of the checkout, into which signoff-l3-h's figures had been copied before it started, and
+over which `make signoff` wrote signoff-l3-i's while it ran.
+The two sets are equal, since the final DEF, netlist and SPEF of the two runs are identical:
 
     SIGNOFF PASS corvallis_afc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The FF slew that kept release 1.0 open is closed. The ECO now splits every
-net whose extracted slew comes within 10% of the limit at SS or FF, and the
-worst pin is at 0.2764 ns at FF (0.3322 ns in release 1.0).
+Release 1.2 closes the two own checks that failed on release 1.1:
 
-Two of the project's own checks still fail in the same `make signoff`, which
-therefore ends with exit status 1. Each is listed with its cause in the
-verification plan (Listed misses):
+- Each `scan_out` now passes an AND gate with `test_mode`, added by the ECO
+  stage ahead of its port buffer, so the port is 0 in functional use. The
+  four-state check on the final netlist passes (12 `scan_out` bits were
+  unknown after reset in release 1.1).
+- Every setup and hold value of the timing models is fitted to the block's
+  slack under the SDC's derates, which OpenROAD's model writer leaves out.
+  Every input arc of the check agrees with the block within 0.01 ps (5.3 to
+  20.3 ps optimistic in release 1.1, 126 ps on `scan_en` in shift).
 
-- `make xcheck-final`: 12 `scan_out` bits are unknown after reset on the
-  final netlist, because their chains end on flops without a reset. The 11
-  control outputs are never unknown.
-- `make check-timing-models`: the 68 input arcs of the timing models are 5.3
-  to 20.3 ps optimistic (126 ps on `scan_en` in shift), because OpenROAD's
-  model writer leaves the SDC's 5% derates out of them. Without the derates
-  they agree with the block to 0.001 ps. The 32 clock-to-output arcs agree
-  to 0.29 to 0.53 ps. The integration notes give the margin that the top
-  level must keep on the block's inputs.
-
-Release 1.0 (commit eb8f1bf, figures from commit 966749e on run l3-e) was
-not signed off. Its open item was the FF slew on one fitter net.
+Release 1.1 (commit a38cb86, run l3-f) was signed off with those two own
+checks failing. Release 1.0 (commit eb8f1bf, figures from commit 966749e on
+run l3-e) was not signed off. Its open item was the FF slew on one fitter net.
 
 ## Targets and results
 
-Figures come from the sign-off command on the final database of run l3-f
-(signoff-l3-f) and from the own steps of the same `make signoff`, unless a
-row names another run. Run l3-f repeated l3-e up to the ECO, so the figures
-named l3-e hold for both.
+Figures come from the sign-off command on the final database of run l3-i
+(signoff-l3-i) and from the own steps of the same `make signoff`, unless a
+row names another run. Runs l3-e, l3-f and l3-i are the same up to the ECO,
+so the figures named l3-e hold for all three.
 
 | target | limit | result | run |
 |---|---|---|---|
-| core clock `clk`, setup | 983.04 MHz (1.017253 ns), no violation | +5.8 ps at SS in func, capture and bist; +136 ps at TT, +199 ps at FF; shift +2.21 ns | signoff-l3-f |
-| hold, every mode | no violation | +6.2 ps at SS, +4.6 ps at TT, +2.9 ps at FF, on register paths | signoff-l3-f |
-| symbol time (`symbol_cycles`) | at most 140,000 cycles | 73,024 | signoff-l3-f, bench |
-| derotator latency (`derotator_latency`) | at most 12 cycles | 11 | signoff-l3-f, bench |
-| BIST on all ten macros (`bist_cycles`) | at most 50,000 cycles | 5,147 to 5,163 on the RTL; the bist and bist_fault runs pass on the synthesized and the final netlist | signoff-l3-f, bench and gatesim |
+| core clock `clk`, setup | 983.04 MHz (1.017253 ns), no violation | +5.8 ps at SS in func, capture and bist; +136 ps at TT, +199 ps at FF; shift +2.21 ns | signoff-l3-i |
+| hold, every mode | no violation | +6.2 ps at SS, +4.6 ps at TT, +2.9 ps at FF, on register paths | signoff-l3-i |
+| symbol time (`symbol_cycles`) | at most 140,000 cycles | 73,024 | signoff-l3-i, bench |
+| derotator latency (`derotator_latency`) | at most 12 cycles | 11 | signoff-l3-i, bench |
+| BIST on all ten macros (`bist_cycles`) | at most 50,000 cycles | 5,147 to 5,163 on the RTL; the bist and bist_fault runs pass on the synthesized and the final netlist | signoff-l3-i, bench and gatesim |
 | correlator lanes | 3 to 6 | 3 | synth-l3 |
-| synthesized cells | at most 150,000 (1.5 x 100,000) | 118,817 (110,228 without buffers and ties) | signoff-l3-f, size |
-| code coverage | 90% of lines and of branches | 99.5% of lines, 98.5% of branches | signoff-l3-f, coverage |
-| mutants | 85% of 30, 70% of 20 in control logic | 90% (27 of 30), control 90% (18 of 20) | signoff-l3-f, mutants |
-| die and core | 286.2 x 192.24 um die, 1.5:1 core | 286.2 x 192.24 um die (55,019 um2), 281.88 x 187.92 um core (1.50) | signoff-l3-f, goals |
+| synthesized cells | at most 150,000 (1.5 x 100,000) | 118,817 (110,228 without buffers and ties) | signoff-l3-i, size |
+| code coverage | 90% of lines and of branches | 99.5% of lines, 98.5% of branches | signoff-l3-i, coverage |
+| mutants | 85% of 30, 70% of 20 in control logic | 90% (27 of 30), control 90% (18 of 20) | signoff-l3-i, mutants |
+| die and core | 286.2 x 192.24 um die, 1.5:1 core | 286.2 x 192.24 um die (55,019 um2), 281.88 x 187.92 um core (1.50) | signoff-l3-i, goals |
 | starting utilization | 52% | 51.6% after taps | `make check-layout` |
 | SLVT share | at most 25% of cells | 21.7% of cells, 19.5% of cell area | `make check-layout` |
 | hold buffers | under 8% of cell area | 1,680 buffers, 0.77% of cell area | `make check-layout` |
-| scan chains | 16, lengths within 2% | 16 chains of 694 and 695 flops (0.14%), one lockup latch; shift simulation of every chain on the final netlist passes | `make check-scan-final scan-shift` |
+| scan chains | 16, lengths within 2% | 16 chains of 694 and 695 flops (0.14%), one lockup latch, each `scan_out` gated by `test_mode`; shift simulation of every chain and the four-state check on the final netlist pass | `make check-scan-final scan-shift` |
 | macro clock lead (review finding R9) | about 60 ps at FF | 42.7 to 55.5 ps at the pilot macros, 66.5 at the tap store, 70.3 at the profile macro; every macro input meets hold | `make clock-report`, signoff-l3-e |
-| clock skew and balance | | skew 47.8 ps; `aclk` mean arrival 6.9 ps ahead of `clk` at SS and 10.9 ps at FF (41 ps behind in signoff-l3-a) | signoff-l3-e; the `aclk` figures repeat in signoff-l3-f |
-| global routing | no overflow | no overflow on M2 to M7, M2 at 49.1% of its capacity | l3-e, l3-f |
-| detailed routing | no violation | 0 router violations; sign-off finds 0 shorts and 0 opens of 123,245 nets | l3-f, signoff-l3-f |
-| DRC, LVS, GDS | clean | drc and lvs pass (the kit has no device deck; the drc deck ran on 116 of 580 windows) | signoff-l3-f |
-| power at full load | | 94.6 mW at SS, 50.9 mW of it the macros' estimate | signoff-l3-f; macro share from signoff-l3-e |
-| static IR drop | at most 2.4% | 1.68% on VDD, 1.31% on VSS (4.67% and 4.23% on the old grid) | signoff-l3-f, `runs/ir_grid.rst` |
-| slew | at most 0.32 ns | 0 pins over; worst 0.2764 ns at FF, 0.2735 ns at SS (0.3322 ns at FF in signoff-l3-e) | signoff-l3-f |
-| port buffers | every port buffered | every port buffered (666 buffers) | signoff-l3-f |
+| clock skew and balance | | skew 47.8 ps; `aclk` mean arrival 6.9 ps ahead of `clk` at SS and 10.9 ps at FF (41 ps behind in signoff-l3-a) | signoff-l3-e; the `aclk` figures repeat in signoff-l3-i |
+| global routing | no overflow | no overflow on M2 to M7, M2 at 49.1% of its capacity | l3-e, l3-f, l3-i |
+| detailed routing | no violation | 0 router violations; sign-off finds 0 shorts and 0 opens of 123,261 nets | l3-i, signoff-l3-i |
+| DRC, LVS, GDS | clean | drc and lvs pass (the kit has no device deck; the drc deck ran on 116 of 580 windows) | signoff-l3-i |
+| power at full load | | 94.6 mW at SS, 50.9 mW of it the macros' estimate | signoff-l3-i; macro share from signoff-l3-e |
+| static IR drop | at most 2.4% | 1.68% on VDD, 1.31% on VSS (4.67% and 4.23% on the old grid) | signoff-l3-i, `runs/ir_grid.rst` |
+| slew | at most 0.32 ns | 0 pins over; worst 0.2764 ns at FF, 0.2735 ns at SS (0.3322 ns at FF in signoff-l3-e) | signoff-l3-i |
+| port buffers | every port buffered | every port buffered (666 buffers) | signoff-l3-i |
 | M7 tracks left to signals | at least 50% | 51.9%, the reserved third of M7 empty | `make check-layout` |
-| timing models against the block | | inputs 5.3 to 20.3 ps optimistic (126 ps on `scan_en` in shift), the SDC derate; outputs within 0.29 to 0.53 ps | `make check-timing-models` |
+| timing models against the block | | inputs within 0.01 ps (fitted to the block's derated slack; 5.3 to 20.3 ps optimistic as written); outputs within 0.29 to 0.45 ps; no `scan_out` arc in func and bist | `make check-timing-models`, l3-i |
 | CI time | about 20 minutes | 11 to 15 minutes, from 51 before timing-driven placement left CI | dry runs of `.ci/run` |
 
 ## Status
@@ -93,38 +95,26 @@ Closed:
 - RTL of every unit at full size, `LANES` = 3, frozen at commit bc96e23
 - self-checking testbench with eleven runs, passing on the RTL and, in sign-off's gate-level runs, on the synthesized and the final netlist
 - code coverage and mutants above their bars
-- setup and hold in every mode and corner, the shorts at the macro row, the static drop, the port buffers and the clock balance, each fixed at its cause and passed in signoff-l3-e and signoff-l3-f
-- the FF slew on one fitter net, split in the ECO and passed in signoff-l3-f
-- SIGNOFF PASS from one `make signoff` on a clean checkout (run l3-f)
-- 16 scan chains with their chain file, STIL definition and shift simulation on the final netlist
+- setup and hold in every mode and corner, the shorts at the macro row, the static drop, the port buffers and the clock balance, each fixed at its cause and passed from signoff-l3-e on
+- the FF slew on one fitter net, split in the ECO and passed from signoff-l3-f on
+- SIGNOFF PASS from one `make signoff` on a clean checkout, with every own step passing (run l3-i)
+- 16 scan chains with their chain file, STIL definition and shift simulation on the final netlist, and each `scan_out` held at 0 outside test mode by its `test_mode` gate
+- the four-state check on the final netlist
 - flow from RTL to GDS with the timing ECO on the routed database, from a clean build folder in `make signoff`
-- the hand-off views, built from the ECO's database and checked (`views: 33 passed`), the timing models without the SDC's output load
+- the hand-off views, built from the ECO's database and checked (`views: 33 passed`), the timing models fitted to the block's derated slack and written without the SDC's output load
 - `make check-layout`, with the macros' LOCKED status kept through the ECO
-
-On main after release 1.1, not yet through a whole `make signoff` (each is listed in the verification plan,
-Listed misses):
-- the ECO stage adds an AND gate with `test_mode` ahead of each `scan_out` port buffer, so that the port is 0
-  in functional use, and `make check-scan-final` requires the gates; added at scan stitching instead, the gates
-  passed the four-state check and the scan shift run on l3-f's placement, but the flow's global route then
-  overflowed after its repair (run l3-g, GRT-0116)
-- the timing models' setup and hold values are fitted to the block's slack under the SDC's derates
-  (`flow/timing_model_fit.tcl`); on run l3-f's database the fitted func and shift models at SS pass the
-  check's 26 arcs, with the input arcs within 0.01 ps
-- run l3-h, `make signoff` on a copy of l3-f's build folder, whose stages up to detailed routing have the
-  same inputs, was started at commit e49e32c to run both through the ECO and sign-off; it had not finished
-  when this README was written, and none of its figures are used here
+- the static drop by layer group on the final layout (`make ir-layers`, `runs/ir_grid.rst`)
 
 Open:
-- `make xcheck-final` and `make check-timing-models` fail on release 1.1 (run l3-f), listed in the verification plan and above
-- the per-layer share of the final IR drop was not measured on the new routed database (`runs/ir_grid.rst`)
-- mutants 7, 21 and 25 survive (`doc/verification.rst`)
+- mutants 7, 21 and 25 survive, each listed with its argument in the verification plan (`doc/verification.rst`)
+- the timing-model check's input rows confirm the fit of the models rather than measure them independently, because the values that it compares are the ones that were fitted (integration notes, Timing models)
 
 ## Size against the plan
 
 The plan estimated about 50,000 placed instances. At `LANES` 3, the smallest
 value the specification accepts, synthesis gives 118,817 cells (110,228
-without buffers and ties), and the final layouts of runs l3-e and l3-f place 122,896
-cells with the taps and the buffers of the tree and the repairs, before fill. A lane is about 13,000 cells, and the fitter and the
+without buffers and ties), and the final layout of run l3-i places 122,912
+cells with the taps, the buffers of the tree and the repairs and the 16 `scan_out` gates, before fill. A lane is about 13,000 cells, and the fitter and the
 derotator about 23,000 each, because the arithmetic that the specification
 fixes (eight partial-product multipliers per lane, 36-bit accumulators, the
 CORDIC stages) maps onto ASAP7's small cells. ABC's mappings changed the count
@@ -165,6 +155,7 @@ command, which the project needs and does not contain.
 | `make gds`, `make views` | the GDS and the hand-off views in `build/flow/views` |
 | `make signoff` | every stage from a clean checkout, `signoff run` in every mode and corner, and the project's own view, timing-model, layout, scan, clock and four-state checks on the final database and netlist |
 | `make congestion` | the congestion picture of the global route |
+| `make ir-layers` | the static drop with each layer group of the grid made near ideal in turn, from the inputs of the sign-off command's IR step (after `make signoff`) |
 | `make cases`, `make lanes`, `make xcheck` | test cases from the reference model, the testbench at `LANES` 3 to 6, and the four-state check on the RTL |
 
 `THREADS` (default 8) pins the thread count, so runs repeat exactly. Detailed
