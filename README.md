@@ -15,7 +15,7 @@ The picture is of run l3-i, drawn by `flow/picture.py` from its final DEF.
 
 ## Release 1.2
 
-Release 1.2 is the commit that first carries this section. Its figures come from one `make signoff` from a clean checkout into an
+Release 1.2 is commit 9ed339f. Its figures come from one `make signoff` from a clean checkout into an
 empty build folder (run l3-i, `runs/signoff_l3i.rst`). The run started at commit c1b4f48. During global
 routing the checkout was brought forward to commit e3137a6, which changes only the timing-model check and the
 verification plan, before either was read. Detailed routing was ended six minutes in by the kernel's
