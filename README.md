@@ -171,7 +171,8 @@ the placed database, and runs the four-state check beside the others. Dry runs
 on a clean clone with an empty HOME passed in 11 minutes at commits 111187a
 and bf40eb8 (at the lowest CPU priority beside a flow run), and in 13 minutes
 at commit 520d0e2 beside the flow run of l3-f, and in 15 minutes at the
-release commit a38cb86, at the lowest CPU priority beside the release run.
+release commit a38cb86, at the lowest CPU priority beside the release run, and in 11 minutes at commit
+2d817bc, after release 1.2, on an idle machine.
 
 The block is flat, so the requirement's flat timing script across a hierarchy
 does not apply, and there is none.
