@@ -18,7 +18,10 @@ set block [ord::get_db_block]
 # SETTINGS
 set min_clock_layer M4
 set setup_target 5.0                        ;# ps
-set hold_margin 3.0                         ;# ps above the SDC's hold uncertainty
+# The top level's own timing of the block, with its clock drive at the pins and its wires beside the block's,
+# can read hold a few ps worse than the block alone. The block therefore keeps 7 ps at the flow's extraction,
+# about 6 ps at sign-off's.
+set hold_margin 7.0                         ;# ps above the SDC's hold uncertainty
 set hold_buffer_percent 1
 set slew_margin 10                          ;# percent
 
@@ -32,24 +35,48 @@ proc extract_routed {} {
     foreach corner {SS FF} { read_spef -corner $corner $build/eco_extracted.spef }
 }
 
-proc aclk_arrival {pin_name} {
+proc clock_arrival {pin_name clock corner} {
     sta::worst_slack_cmd max
     set latency [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise 1]
-    if {![dict exists $latency aclk SS]} { error "no aclk arrival at the slow corner on $pin_name" }
-    return [sta::time_sta_ui [dict get $latency aclk SS]]
+    if {![dict exists $latency $clock $corner]} { error "no $clock arrival at corner $corner on $pin_name" }
+    return [sta::time_sta_ui [dict get $latency $clock $corner]]
 }
 
-# Worst setup and hold slack of the paths between clk and aclk, both ways.
+# Worst setup and hold slack of the paths between clk and aclk, both ways, in the view that is loaded. Paths
+# from ports count with the clock of their budget. A direction without paths is left out of the result.
 proc crossing_slacks {label} {
+    set slacks {}
     set line "ECO: $label,"
     foreach {from to} {aclk clk clk aclk} {
         foreach delay {max min} {
+            set check [expr {$delay eq "max" ? "setup" : "hold"}]
             set path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $delay]
-            set slack [expr {[llength $path] ? [format %.1f [get_property [lindex $path 0] slack]] : "none"}]
-            append line [format " %s to %s %s %s ps," $from $to [expr {$delay eq "max" ? "setup" : "hold"}] $slack]
+            if {[llength $path] == 0} {
+                append line " $from to $to $check none,"
+                continue
+            }
+            set slack [get_property [lindex $path 0] slack]
+            dict set slacks [list $from $to $check] $slack
+            append line [format " %s to %s %s %.1f ps," $from $to $check $slack]
         }
     }
     puts [string trimright $line ,]
+    return $slacks
+}
+
+# Worst slack above its margin of the crossing checks, once aclk comes earlier by the given time. Launching
+# earlier adds to setup and takes from hold, and capturing earlier does the reverse.
+proc crossing_worst {slacks earlier} {
+    global setup_target hold_margin
+    set worst 1e9
+    dict for {key slack} $slacks {
+        lassign $key from to check
+        set sign [expr {$from eq "aclk" ? 1 : -1}]
+        if {$check eq "hold"} { set sign [expr {-$sign}] }
+        set margin [expr {$check eq "setup" ? $setup_target : $hold_margin}]
+        set worst [expr {min($worst, $slack + $sign * $earlier - $margin)}]
+    }
+    return $worst
 }
 
 proc view_slacks {} {
@@ -149,16 +176,51 @@ set slew_nets [near_slew_nets $slew_limit $slew_margin]
 puts [format "ECO: before, %d nets within %d%% of the %.0f ps slew limit at SS or FF" \
     [llength $slew_nets] $slew_margin $slew_limit]
 
+# MACRO CLOCK LEAD ON EXTRACTED WIRES
+# The clock stage sets the macro branch's lead on placement estimates. Its measure is the macros' input hold
+# and the pilot read's setup, which are logged here on the routed wires before any repair. A macro input that
+# misses hold is repaired with the rest below.
+set register_mean [mean_clock_arrival clk FF]
+set macro_pins {}
+set pilot_clocks {}
+foreach inst [$block getInsts] {
+    if {![string match fakeram* [[$inst getMaster] getName]]} continue
+    set name [$inst getName]
+    puts [format "ECO: before, %s clocked %.1f ps ahead of the clk registers' mean at the fast corner" $name \
+        [expr {$register_mean - [clock_arrival $name/clk clk FF]}]]
+    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+        if {[get_property $pin lib_pin_name] ne "clk"} { lappend macro_pins $pin }
+    }
+    if {[string match u_pilot_buffer/* $name]} { lappend pilot_clocks [get_pins $name/clk] }
+}
+# A search frees the paths of the one before, so each slack is read at once.
+set path [find_timing_paths -to $macro_pins -path_delay min]
+if {[llength $path] == 0} { error "no hold path to a macro input" }
+set macro_hold [get_property [lindex $path 0] slack]
+set path [find_timing_paths -from $pilot_clocks -path_delay max]
+if {[llength $path] == 0} { error "no path from a pilot macro" }
+set pilot_read [get_property [lindex $path 0] slack]
+puts [format "ECO: before, macro input hold %.1f ps, pilot read setup %.1f ps" $macro_hold $pilot_read]
+
 # CLK AND ACLK BALANCE ON EXTRACTED WIRES
 # The clock stages balance the two trees on placement estimates, which make the large clk tree slower than
 # its routed wires. On the routed design of run signoff-l3-a aclk reached its registers 41 ps after clk at the
 # slow corner, which cost the setup of the aclk-to-clk paths and the hold of the scan ports into aclk flops.
-# The balance buffers at the aclk port are taken out from the port side, as many as bring the aclk mean
-# nearest the clk mean, and their nets are routed again below.
+# The balance buffers at the aclk port are taken out from the port side. Each one brings aclk earlier by its
+# stage delay, which the crossing checks gain or lose by direction, so the count taken out is the one that
+# leaves the largest worst margin over the crossing checks of the functional and the shift view.
 set clk_mean [mean_clock_arrival clk SS]
 set aclk_mean [mean_clock_arrival aclk SS]
 puts [format "ECO: before, clk mean arrival %.1f ps, aclk %.1f ps (slow corner)" $clk_mean $aclk_mean]
-crossing_slacks before
+set crossings [crossing_slacks "before, func"]
+if {[dict size $crossings] != 4} { error "the functional view lacks a crossing between clk and aclk" }
+read_constraints $flow_dir/sdc/shift.sdc
+set_propagated_clock [all_clocks]
+dict for {key slack} [crossing_slacks "before, shift"] {
+    if {![dict exists $crossings $key] || $slack < [dict get $crossings $key]} { dict set crossings $key $slack }
+}
+read_constraints $flow_dir/sdc/place.sdc
+set_propagated_clock [all_clocks]
 
 set chain {}
 set net [[$block findBTerm aclk] getNet]
@@ -167,20 +229,31 @@ while {1} {
     if {[llength $loads] != 1} break
     set buffer [[lindex $loads 0] getInst]
     if {![string match aclk_*balance_* [$buffer getName]]} break
-    set stage [expr {[aclk_arrival [$buffer getName]/Y] - [aclk_arrival [$buffer getName]/A]}]
+    set stage [expr {[clock_arrival [$buffer getName]/Y aclk SS] - [clock_arrival [$buffer getName]/A aclk SS]}]
     lappend chain [list $buffer $stage]
     set net [[$buffer findITerm Y] getNet]
 }
 set removals {}
-set lateness [expr {$aclk_mean - $clk_mean}]
+set best_count 0
+set best_worst [crossing_worst $crossings 0.0]
+set earlier 0.0
+set best_earlier 0.0
+set count 0
 foreach link $chain {
     lassign $link buffer stage
-    if {abs($lateness - $stage) >= abs($lateness)} break
-    lappend removals $buffer
-    set lateness [expr {$lateness - $stage}]
+    incr count
+    set earlier [expr {$earlier + $stage}]
+    set worst [crossing_worst $crossings $earlier]
+    puts [format "ECO: %d balance buffers out, aclk %.1f ps earlier, worst crossing margin %.1f ps" $count $earlier $worst]
+    if {$worst > $best_worst} {
+        set best_worst $worst
+        set best_count $count
+        set best_earlier $earlier
+    }
 }
-puts [format "ECO: %d of %d aclk balance buffers to come out, %.1f ps of aclk lateness expected" \
-    [llength $removals] [llength $chain] $lateness]
+set removals [lmap link [lrange $chain 0 [expr {$best_count - 1}]] { lindex $link 0 }]
+puts [format "ECO: %d of %d aclk balance buffers to come out, aclk %.1f ps earlier, worst crossing margin %.1f ps expected" \
+    [llength $removals] [llength $chain] $best_earlier $best_worst]
 
 lassign [view_slacks] func_setup func_hold
 read_constraints $flow_dir/sdc/shift.sdc
@@ -277,6 +350,17 @@ foreach buffer $removals {
     set wire [$input getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
+# Both directions are looked at again before any repair. The nets that lost a balance buffer carry no wire until
+# the router's next session, so these figures lack that wire.
+if {[llength $removals] > 0} {
+    crossing_slacks "after the aclk balance, func"
+    read_constraints $flow_dir/sdc/shift.sdc
+    set_propagated_clock [all_clocks]
+    crossing_slacks "after the aclk balance, shift"
+    read_constraints $flow_dir/sdc/place.sdc
+    set_propagated_clock [all_clocks]
+}
+
 set split 0
 foreach net $slew_nets { incr split [split_net $net $split $split_min_loads] }
 # test_mode is released while the design is repaired, as at the port buffers, since the resizer leaves a
@@ -284,6 +368,8 @@ foreach net $slew_nets { incr split [split_net $net $split $split_min_loads] }
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 set_case_analysis 0 [get_ports test_mode]
+# The resizer finds no estimate for the nets that it adds here and times them without wire (EST-0027), while
+# every other net keeps its extracted parasitics. The ECO route and sign-off's extraction judge the result.
 # The split adds a buffer to the far loads' paths, so setup is judged again before its repair.
 lassign [view_slacks] func_setup func_hold
 puts [format "ECO: after the slew repair, func setup %.1f ps, hold %.1f ps" $func_setup $func_hold]
