@@ -516,7 +516,7 @@ at the freeze, from its synthesis at the slow corner (run synth-l3-f):
    * - die
      - 286.200 x 192.240 um, 2.16 um from core to die edge
    * - utilization after taps
-     - 51.7% (cells, taps and macros over the core)
+     - 51.6% (cells, taps and macros over the core, ``make check-layout``)
 
 The cells need about twice the planned 6,500 um2 at every ``LANES`` value,
 because the arithmetic that this specification fixes is wider than the plan's
@@ -532,7 +532,7 @@ pins east, the pong macro is unmirrored (R0) with its pins west, and a channel
 of about 12 um between them holds the pair's BIST mux, write registers and the
 ping-pong mux. The tap store ends the row in the north-east, mirrored with its
 pins east into a channel of its own. The row is then 9 x 16.72 + 5 x 12 = 210
-um of the 236 um core. Turned by 90 degrees, the tap store would make the row
+um of the 281.88 um core. Turned by 90 degrees, the tap store would make the row
 266 um long. The macros are placed flush with the north edge, so that no short
 rows form above them. The profile macro sits in the logic band beside the
 clustering unit.

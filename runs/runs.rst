@@ -1,9 +1,13 @@
 Runs
 ====
 
-One row for each run of the flow that decided something. Timing is at the
-slow corner (SS, 0.63 V, 100 C) with 5% derates and the SDC's uncertainty, on
-placement parasitics, as the flow's report gives it. Hold, overflow and DRC
+One row for each run of the flow that decided something. Setup timing is at
+the slow corner (SS, 0.63 V, 100 C) with 5% derates and the SDC's uncertainty.
+The placement rows give the flow's report on placement parasitics. From the
+clock tree on, each figure names its source: the global-route parasitics,
+the flow's extraction of the routed wires before or after the ECO, or the
+sign-off run. Hold is the worst of the corners that the same analysis loads
+(SS and FF in the flow, and SS, TT and FF at sign-off). Hold, overflow and DRC
 wait for the clock tree and routing. The records beside this table give the
 cause and fix of each.
 
@@ -152,14 +156,14 @@ cause and fix of each.
      - signoff_l3f
    * - l3-g
      - 874493c, frozen RTL of bc96e23, `make signoff` from a clean checkout and an empty build folder, with an AND gate on ``test_mode`` at each ``scan_out`` added at scan stitching
-     - global route: the route before repair had no overflow, and the incremental route after repair stopped with GRT-0116 (congestion); the run stopped there
+     - global route: the route before repair had no overflow, and the incremental route after repair stopped with GRT-0116 (congestion); the run stopped there, and the gates moved to the ECO stage (commit 1c0f0e3)
      - -55.0 before the repair at global route, -21.6 after it (l3-f: -54.9 and -21.5)
      -
      - 42 hold buffers at global route
      - GRT-0116 after the repair
      -
      -
-     - the gates moved to the ECO stage (commit 1c0f0e3)
+     - route_l3g
    * - l3-h
      - e49e32c (a first start at 1c0f0e3 stopped on a Tcl bracket in the new ECO lines), `make signoff` on a copy of l3-f's build folder, whose stages up to detailed routing have the same inputs and were not run again
      - GDS, views, own checks and sign-off, SIGNOFF PASS (signoff-l3-h); the ECO gated all 16 scan_out ports; the timing-model check failed its 4 scan_out rows in func and bist, where the gate leaves no arc

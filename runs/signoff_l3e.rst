@@ -62,7 +62,9 @@ Failed
   0.3322 ns at ``u_fitter/_29592_/A1``, all on one fan-out in the fitter. SS
   (0.3103 ns) and TT (0.3146 ns) pass. The ECO's repair on the flow's own
   extraction found 5 slew violations and mended them, and did not see these
-  pins. The cause of the gap at FF has not been traced.
+  pins. The cause of the gap at FF has not been traced. It has since been
+  traced in the record Timing ECO on the routed database (trial eco-l3-a),
+  section Slew on extracted wires (run l3-f).
 
 Figures
 -------
