@@ -148,6 +148,14 @@ $(VIEWS)/corvallis_afc_%.lib: $(BUILD)/final.odb $(BUILD)/final_SS.spef $(BUILD)
 	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(OPENROAD) flow/timing_model.tcl \
 	    > $(BUILD)/logs/timing_model_$*.log 2>&1 || { tail -20 $(BUILD)/logs/timing_model_$*.log; exit 1; }
 
+# The common constraints are written with the reference pins and mean clock arrivals of the final database in
+# place of the sign-off command's file, which the top level does not have. The mode files are copies.
+$(VIEWS)/common.sdc: $(BUILD)/final.odb $(BUILD)/final_SS.spef $(BUILD)/final_FF.spef flow/view_sdc.tcl \
+        flow/sdc/common.sdc $(FLOW_COMMON)
+	@mkdir -p $(BUILD)/logs $(@D)
+	$(OPENROAD) flow/view_sdc.tcl > $(BUILD)/logs/view_sdc.log 2>&1 || { tail -20 $(BUILD)/logs/view_sdc.log; exit 1; }
+	@grep -h "^View SDC:" $(BUILD)/logs/view_sdc.log
+
 $(VIEWS)/%.sdc: flow/sdc/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@

@@ -213,3 +213,104 @@ holds 1.4 mV (0.5 estimated). On VSS no group holds more than 2.7 mV. Each
 row is a run of its own and the worst point moves between them, so the falls
 overlap and add up to more than the drop. One analysis took about 2 minutes
 on one thread and 3.5 GB.
+
+Currents by layer in sign-off's analysis
+----------------------------------------
+
+Sign-off's IR step writes the voltage at every cell's supply terminal and the
+current in every resistor of the grid. ``scripts/ir_currents.py`` reads both
+files of a run and lists, for each layer and via layer, the largest current
+in the whole grid and within 20 um of the profile macro's supply point. On
+signoff-l3-i it gives::
+
+   VDD: worst 10.56 mV (1.68%) at u_power_profile/u_sram/ram (255.2, 55.0) um
+   VSS: worst 8.24 mV (1.31%) at g_lane\[1\].u_lane/ring_re\[95\]$_DFFE_PP_ (232.1, 189.5) um; u_power_profile/u_sram/ram 6.98 mV
+
+.. list-table:: Largest current per layer, signoff-l3-i (mA)
+   :header-rows: 1
+
+   * - layer
+     - VDD, whole grid
+     - VDD, near the profile macro
+     - VSS, whole grid
+     - VSS, near the profile macro
+   * - M1 and M2 rails
+     - 0.026
+     - 0.016
+     - 0.020
+     - 0.015
+   * - V1 to V3 (rail via stacks)
+     - 0.041
+     - 0.027
+     - 0.041
+     - 0.029
+   * - M4
+     - 0.243
+     - 0.243
+     - 0.351
+     - 0.351
+   * - V4
+     - 0.232
+     - 0.232
+     - 0.191
+     - 0.191
+   * - M5
+     - 0.281
+     - 0.281
+     - 0.222
+     - 0.222
+   * - V5
+     - 0.438
+     - 0.400
+     - 0.479
+     - 0.325
+   * - M6
+     - 0.724
+     - 0.589
+     - 0.600
+     - 0.600
+   * - V6
+     - 0.994
+     - 0.863
+     - 1.044
+     - 1.044
+   * - M7
+     - 0.985
+     - 0.959
+     - 1.000
+     - 0.933
+   * - V7
+     - 0.396
+     - 0.396
+     - 0.556
+     - 0.491
+   * - M8
+     - 1.834
+     - 1.834
+     - 2.395
+     - 2.315
+   * - V8
+     - 0.494
+     - 0.361
+     - 0.681
+     - 0.681
+   * - M9
+     - 1.853
+     - 1.708
+     - 4.350
+     - 3.166
+
+The VDD worst point is still the profile macro's own terminal. The largest
+VDD currents of M4, M5 and M8 lie beside it, and those of M7 and V6 within 15%
+of their largest. The macro's current thus rises from its M4 pins through its
+own M5 and M6 grid and the V6 arrays into the M7 straps, and the M8 straps
+along its edges carry it to the bumps. The rails
+and their via stacks carry under 0.05 mA anywhere. On VSS the worst point is a
+lane register at the north edge, and M9 carries the largest current of the
+grid. The layer shares of the drop are in the table
+before this one.
+
+These files exist only for the new grid. The database and the sign-off folder
+of signoff-l3-a were not kept, so the same table for the old grid was not
+made, and the before side of the per-layer comparison is the VDD estimate at
+the head of this record.

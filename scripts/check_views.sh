@@ -29,6 +29,38 @@ for file in $files; do
     if [ -s "$views/$file" ]; then result 0 "$file"; else result 1 "$file" "missing or empty"; fi
 done
 
+# SDC FILE READS
+# The top level reads the SDC views with nothing else of the block's around them. Every command that can read a
+# file must name an SDC view beside the file itself, in the form the mode files use.
+beside='^source \[file join \[file dirname \[info script\]\] ([A-Za-z0-9_.-]+\.sdc)\][[:space:]]*$'
+readers='(^|[[:space:];{[])(source|open|load|exec|read_[a-z_]+)([[:space:]]|$)'
+mapfile -t sdcs < <({ for mode in common $modes; do echo "$views/$mode.sdc"; done; ls "$views"/*.sdc 2>/dev/null; } | sort -u)
+for sdc in "${sdcs[@]}"; do
+    name=$(basename "$sdc")
+    if [ ! -r "$sdc" ]; then
+        result 1 "$name reads no file outside the views" "missing or unreadable"
+        continue
+    fi
+    count=0
+    outside=0
+    first=""
+    while IFS= read -r line; do
+        text=$(echo "${line#*:}" | sed 's/^[[:space:]]*//')
+        [[ "$text" == \#* ]] && continue
+        count=$((count + 1))
+        if [[ "$text" =~ $beside ]] && [ "${BASH_REMATCH[1]}" != "$name" ] && [ -f "$views/${BASH_REMATCH[1]}" ]; then
+            continue
+        fi
+        outside=$((outside + 1))
+        first=${first:-"line ${line%%:*}: $text"}
+    done < <(grep -nE "$readers" "$sdc")
+    if [ "$outside" != 0 ]; then
+        result 1 "$name reads no file outside the views" "reading lines $count, $outside outside the views, first $first"
+    else
+        result 0 "$name reads no file outside the views" "reading lines $count, each of a view beside it"
+    fi
+done
+
 # LEF PINS
 # Every bit of every port in the netlist's module header must be a PIN of the abstract.
 ports=$(awk -v top="$top" '
