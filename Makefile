@@ -129,7 +129,8 @@ CORNERS := SS FF
 VIEW_FILES := $(VIEWS)/corvallis_afc.lef $(VIEWS)/corvallis_afc_m7_bands.txt $(VIEWS)/corvallis_afc.v $(VIEWS)/corvallis_afc.gds $(VIEWS)/common.sdc \
     $(VIEWS)/scan_chains.txt $(VIEWS)/corvallis_afc_scan.stil $(VIEWS)/tap_instructions.rst \
     $(foreach corner,$(CORNERS),$(VIEWS)/corvallis_afc_$(corner).spef) \
-    $(foreach mode,$(MODES),$(VIEWS)/$(mode).sdc $(foreach corner,$(CORNERS),$(VIEWS)/corvallis_afc_$(mode)_$(corner).lib))
+    $(foreach mode,$(MODES),$(VIEWS)/$(mode).sdc $(foreach corner,$(CORNERS),$(VIEWS)/corvallis_afc_$(mode)_$(corner).lib \
+        $(VIEWS)/corvallis_afc_$(mode)_$(corner)_min.lib))
 
 .PHONY: gds views
 gds: $(BUILD)/final.gds
@@ -141,8 +142,9 @@ $(VIEWS)/corvallis_afc.lef $(VIEWS)/corvallis_afc_m7_bands.txt &: $(BUILD)/final
 	$(OPENROAD) flow/abstract.tcl > $(BUILD)/logs/abstract.log 2>&1 || { tail -20 $(BUILD)/logs/abstract.log; exit 1; }
 
 # Each model is written with the block's slacks in OpenROAD, and its setup and hold values are then fitted to
-# them under the SDC's derates in sta (flow/timing_model_fit.tcl, started by flow/timing_model.tcl).
-$(VIEWS)/corvallis_afc_%.lib: $(BUILD)/final.odb $(BUILD)/final_SS.spef $(BUILD)/final_FF.spef flow/timing_model.tcl \
+# them under the SDC's derates in sta (flow/timing_model_fit.tcl, started by flow/timing_model.tcl). The same
+# fit writes the early model (_min), whose clock-to-output tables give the block's output hold.
+$(VIEWS)/corvallis_afc_%.lib $(VIEWS)/corvallis_afc_%_min.lib: $(BUILD)/final.odb $(BUILD)/final_SS.spef $(BUILD)/final_FF.spef flow/timing_model.tcl \
         flow/timing_model_fit.tcl $(wildcard flow/sdc/*.sdc)
 	@mkdir -p $(BUILD)/logs $(@D)
 	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(OPENROAD) flow/timing_model.tcl \
@@ -235,7 +237,8 @@ signoff-run: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/synth.v
 xcheck-final: $(BUILD)/final.v
 	scripts/xcheck.sh $(BUILD)/final.v
 
-check-timing-models: $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(VIEWS)/corvallis_afc_$(mode)_$(corner).lib))
+check-timing-models: $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(VIEWS)/corvallis_afc_$(mode)_$(corner).lib \
+        $(VIEWS)/corvallis_afc_$(mode)_$(corner)_min.lib))
 	scripts/check_timing_models.sh $(VIEWS)
 
 check-layout: $(BUILD)/final.odb $(BUILD)/taps.odb

@@ -285,13 +285,17 @@ tree.
 Timing models
 ~~~~~~~~~~~~~
 
-Each mode has a Liberty model at SS and at FF, written from the final
+Each mode has two Liberty models at SS and two at FF, written from the final
 database and its SPEF with only that corner's libraries loaded and without
-the SDC's port drive and output load, so the top level supplies its own. The models
-carry the clock trees in their arcs. ``make signoff`` compares each model
-with the block's own timing on the same database (``make
-check-timing-models``), on a pilot, an AXI4-Lite, the TDI and a scan input
-and on a derotated, an AXI4-Lite, the TDO and a scan output.
+the SDC's port drive and output load, so the top level supplies its own. The
+hand-off model (``corvallis_afc_MODE_CORNER.lib``) serves the late side and
+the early model (``corvallis_afc_MODE_CORNER_min.lib``) the early side. The
+top level must read both, for example with ``read_liberty -max`` and
+``read_liberty -min`` in OpenSTA. The models carry the clock trees in their
+arcs. ``make signoff`` compares them with the block's own timing on the same
+database (``make check-timing-models``), on a pilot, an AXI4-Lite, the TDI
+and a scan input and on a derotated, an AXI4-Lite, the TDO and a scan
+output.
 
 OpenROAD's model writer leaves the SDC's 5% derates out of the input setup
 and hold checks, while the top level's derate reaches the models'
@@ -304,20 +308,31 @@ mode's SDC with its derates, misses that slack by. The values moved by up to
 35 ps in func and 126 ps in shift. The reset inputs keep the values as
 written, since the SDC bounds them by set_max_delay alone.
 
-In ``make signoff`` of run l3-i every input arc of the check agrees with the
-block within 0.01 ps in every mode at SS and FF. These arcs are among the
-fitted values, so the agreement confirms that the fit reached the models; it
-is not an independent measure of them. The models give output hold from the
-late clock-to-output table, so output hold at the top reads about 22 ps
-better than the block's own (func, SS, on a development database).
+Each output has one clock-to-output table, which the writer takes from the
+late path. Read for hold as well, it made output hold at the top 5.6 to
+22.3 ps better than the block's own on the check's ports and up to 126 ps on
+``s_axis_pilot_tready`` (run l3-i). The early model is the hand-off model
+with each clock-to-output table moved so that, under the SDC's derates, it
+gives the block's own output hold slack. The tables moved down by 6.0 to
+84.2 ps at FF and 12.6 to 132.6 ps at SS.
 
+These fitted values are what the check compares, so on the input setup and
+hold and on the output hold its agreement within 0.01 to 0.62 ps confirms
+that the fits reached the models, and is not an independent measure of them.
 The SDC's output load (4 fF) is kept out of the models, because the writer
 had built it into every output table and the top level's load then came on
 top of it (4 to 10 ps pessimistic on run l3-e). Without it the
-clock-to-output arcs agree with the block to 0.29 to 0.45 ps (run l3-i). The
-rest is the delay of the output port's own wire, which the models leave out.
-In func and bist the scan outputs have no arc, because their ``test_mode``
-gates hold them at 0.
+clock-to-output arcs agree with the block to 0.23 to 0.74 ps. The rest is
+the delay of the output port's own wire, which the models leave out. In func
+and bist the scan outputs have no arc, because their ``test_mode`` gates hold
+them at 0.
+
+Against the sign-off command's own slacks on the same database, the inputs
+of the models read 4.6 to 15.9 ps better in setup and 1.5 to 5.4 ps worse in
+hold (run l3-i). The cause is the SDC's driving cell (BUFx4 on every input,
+the clock inputs included), which the models leave to the top level. A block
+session with the driving cell and load kept gives the sign-off command's
+slacks within 0.01 ps.
 
 Resets
 ------

@@ -593,11 +593,16 @@ any miss.
      - each mode's Liberty model at SS and FF against the block's own timing
        on the same database and SPEF: input setup and hold on a pilot, an
        AXI4-Lite, the TDI and a scan input (and ``scan_en`` in shift), and
-       clock-to-output on a derotated, an AXI4-Lite, the TDO and a scan
-       output, within 2 ps, except that the scan output must have no arc in
-       func and bist, where its ``test_mode`` gate holds it at 0
+       clock-to-output and output hold on a derotated, an AXI4-Lite, the TDO
+       and a scan output, within 2 ps, with the hand-off model read as the
+       late side and the early model (``_min``) as the early side, except
+       that the scan output must have no arc in func and bist, where its
+       ``test_mode`` gate holds it at 0
      - a model whose one clock-to-output table was scaled by 1.01 (-6.98 ps
-       against -1.20 ps before), a missing model, and the ungated database
+       against -1.20 ps before), a model with every clock-to-output table
+       30 ps lower (output hold 7 to 17 ps pessimistic), a missing early
+       model, an early model that is a copy of the hand-off model, and the
+       ungated database
        and models of run l3-f in func at SS (``scan_out[0]`` with an arc of
        221.7 ps)
    * - ``scripts/ir_layers.tcl``
@@ -608,13 +613,16 @@ any miss.
        sign-off report whose worst drop was edited to 12 mV, and a run
        stopped by its time limit
    * - ``scripts/check_views.sh``
-     - the hand-off folder: every view present and not empty, the abstract
-       with every port, M7 obstructions that stay out of the reserved bands,
-       VDD and VSS pins on M9, each timing model with its cell and clock pin
+     - the hand-off folder: every view present and not empty, SDC views that
+       read no file outside the folder, the abstract with every port, M7
+       obstructions that stay out of the reserved bands, VDD and VSS pins on
+       M9, each timing model with its own library name, its cell and clock pin
      - a folder with a model deleted, an empty SPEF, a port and the M7
        obstruction cut from the abstract, a model with its clock flag
-       cleared, and an abstract with an M7 obstruction in a band and its
-       supply pins moved to M8
+       cleared, an abstract with an M7 obstruction in a band and its
+       supply pins moved to M8, the SDC views of run l3-i, whose
+       ``common.sdc`` sources the sign-off command's file, and an early model
+       that is a copy of the hand-off model
 
 Listed misses
 -------------

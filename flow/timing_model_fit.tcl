@@ -1,5 +1,6 @@
 # Fits the setup and hold values of a timing model written by flow/timing_model.tcl to the block's slacks under
-# the SDC's derates, and writes the hand-off model. Run in sta, with MODE, CORNER and BUILD set.
+# the SDC's derates, and writes the hand-off model. Its clock-to-output tables are fitted to the block's output
+# hold slacks for the early model (_min). Run in sta, with MODE, CORNER and BUILD set.
 set flow_dir [file dirname [file normalize [info script]]]
 set mode $::env(MODE)
 set corner $::env(CORNER)
@@ -79,8 +80,13 @@ proc model_end {port check transition launch clock edge} {
 
 set in [open $figures]
 set shifts {}
+set output_figures {}
 foreach line [split [string trim [read $in]] \n] {
     if {[string match #* $line]} continue
+    if {[llength $line] == 8} {
+        lappend output_figures $line
+        continue
+    }
     if {[llength $line] != 7} { error "unparsed line of $figures: $line" }
     lassign $line pin related type transition launch block_slack block_arrival
     if {![regexp {^(setup|hold)_(rising|falling)$} $type -> check edge]} { error "timing type $type in $figures" }
@@ -102,6 +108,56 @@ foreach line [split [string trim [read $in]] \n] {
     dict set shifts [list $pin $related $type $transition] [expr {[get_property $end slack] - $block_slack}]
 }
 close $in
+if {[llength $output_figures] == 0} { error "no output hold figures in $figures" }
+
+# OUTPUT HOLD
+# The top level reads the early arrival at an output from the same clock-to-output table as the late arrival,
+# and the table comes from the late path. Each port's -min output delay is set to give the block's required
+# time, and the early model's table is then moved by the block's hold slack less the model's. The top level
+# scales the table by its early derate, so the move is divided by the derate that the arc gets here, taken
+# from the arc's delay with and without it.
+proc output_hold_end {port transition clock edge} {
+    set ends [find_timing_paths -${edge}_from [get_clocks $clock] -${transition}_to [get_ports $port] \
+        -path_delay min -group_path_count 100 -endpoint_path_count 100 -sort_by_slack]
+    foreach end $ends {
+        if {[$end is_unconstrained] || ![$end is_output_delay]} continue
+        if {[[get_property $end startpoint] is_top_level_port]} continue
+        return $end
+    }
+    error "$port: no hold path from the $edge edge of $clock in the model"
+}
+
+set table_shifts {}
+set table_lines {}
+foreach line $output_figures {
+    lassign $line pin related type transition capture capture_edge block_slack block_required
+    if {$type ni {rising_edge falling_edge}} { error "timing type $type in $figures" }
+    set edge [expr {$type eq "rising_edge" ? "rise" : "fall"}]
+    set options [list -clock $capture -min]
+    if {$capture_edge eq "fall"} { lappend options -clock_fall }
+    set_output_delay {*}$options 0.0 [get_ports $pin]
+    set end [output_hold_end $pin $transition $related $edge]
+    set origin [sta::time_sta_ui [$end data_required_time]]
+    set_output_delay {*}$options [expr {$origin - $block_required}] [get_ports $pin]
+    set end [output_hold_end $pin $transition $related $edge]
+    set required [sta::time_sta_ui [$end data_required_time]]
+    if {abs($required - $block_required) > 0.01} { error "$pin: required $required in the model, $block_required in the block" }
+    set model_slack [get_property $end slack]
+
+    set clock_pin [lindex [[get_pins block/$related] vertices] 0]
+    set clock_arrival [sta::time_sta_ui [[sta::vertex_worst_arrival_path_rf $clock_pin $edge min] arrival]]
+    set derated [expr {[get_property [lindex [get_property $end points] 0] arrival] - $clock_arrival}]
+    set arcs [get_timing_edges -from [get_pins block/$related] -to [get_pins block/$pin]]
+    if {[llength $arcs] != 1} { error "$pin: [llength $arcs] timing arcs from $related in the model" }
+    set delay [get_property $arcs delay_min_$transition]
+    set derate [expr {$derated / $delay}]
+    if {$derate < 0.5 || $derate > 1.5} { error "$pin: early derate $derate from $derated ps over $delay ps" }
+
+    set shift [expr {($block_slack - $model_slack) / $derate}]
+    dict set table_shifts [list $pin $related $type $transition] $shift
+    lappend table_lines [format "%s %s %s cell_%s %.2f %.2f %.4f %.5f" $pin $related $type $transition $block_slack \
+        $model_slack $derate $shift]
+}
 
 # MODEL WITH THE FITTED VALUES
 set in [open $raw]
@@ -138,3 +194,51 @@ close $out
 close $report
 if {$done != [dict size $shifts]} { error "fitted $done values of [dict size $shifts]" }
 puts [format "Model: %s, %d setup and hold values fitted, moved by up to %.2f ps" $name $done $largest]
+
+# EARLY MODEL
+# The hand-off model with its own library name and the moved clock-to-output tables. Its transition tables,
+# checks and pins stay as they are, because the top level must map it onto the hand-off cell arc for arc.
+set in [open $build/views/$name.lib]
+set lines [split [read $in] \n]
+close $in
+set out [open $build/views/${name}_min.lib w]
+set report [open $build/views_raw/fit_min_${mode}_$corner.txt w]
+puts $report "# Clock-to-output tables of ${name}_min fitted to the block's derated output hold slacks, generated by\
+    flow/timing_model_fit.tcl:"
+puts $report "# pin, related clock, timing type, table, block and model hold slack (ps), early derate, shift (ps)."
+puts $report [join $table_lines \n]
+close $report
+set pin ""
+set related ""
+set type ""
+set key ""
+set done 0
+set renamed 0
+foreach line $lines {
+    if {[regexp {^library \(([^)]+)\) \{$} $line -> library] && $library eq $name} {
+        set line "library (${name}_min) \{"
+        incr renamed
+    }
+    if {[regexp {^\s*pin\("?([^")]+)"?\)\s*\{} $line -> found]} { set pin $found; set related ""; set type "" }
+    if {[regexp {^\s*related_pin\s*:\s*"?([^";]+)"?\s*;} $line -> found]} { set related $found }
+    if {[regexp {^\s*timing_type\s*:\s*(\w+)\s*;} $line -> found]} { set type $found }
+    if {[regexp {^\s*cell_(rise|fall)\(} $line -> transition] && $type in {rising_edge falling_edge}} {
+        set key [list $pin $related $type $transition]
+    }
+    if {$key ne "" && [regexp {^(\s*values\(")([-0-9.eE+, ]+)("\);\s*)$} $line -> head values tail]} {
+        if {![dict exists $table_shifts $key]} { error "no output hold figure for [join $key { }]" }
+        set shift [dict get $table_shifts $key]
+        set moved [lmap value [split $values ,] { format %.5f [expr {[string trim $value] + $shift}] }]
+        set line "$head[join $moved ,]$tail"
+        incr done
+        set key ""
+    }
+    if {$key ne "" && [regexp {^\s*\}} $line]} { error "[join $key { }]: no values line of the form written by the model" }
+    puts $out $line
+}
+close $out
+if {$renamed != 1} { error "library $name named $renamed times in $build/views/$name.lib" }
+if {$done != [dict size $table_shifts]} { error "fitted $done clock-to-output tables of [dict size $table_shifts]" }
+set moves [dict values $table_shifts]
+puts [format "Model: %s_min, %d clock-to-output tables fitted, moved by %.2f to %.2f ps" $name $done \
+    [tcl::mathfunc::min {*}$moves] [tcl::mathfunc::max {*}$moves]]

@@ -26,6 +26,13 @@ failed=0
 # among the fitted values, so they confirm that the fit reached the model as read by sta; they are not an
 # independent measure of it. Given the model as write_timing_model wrote it (views_raw/), the input rows fail
 # by 5 to 20 ps (126 ps on scan_en in shift at SS, run l3-f).
+# An output hold row times the port's early path against the SDC's -min output delay. The hand-off model's
+# clock-to-output tables come from the late path, and read for the early side they put output hold 5.6 to 22.3 ps
+# above the block's on these ports (run l3-i). The model session therefore reads the hand-off model with -max and
+# the early model (_min) with -min, as the top level must, and the row is held to the same tolerance, because an
+# output hold that the model overstates is optimistic at the top level. The early tables are fitted to the
+# block's output hold slacks without the output load (flow/timing_model_fit.tcl), so these rows mainly confirm
+# that the top level gets the early model's arcs.
 tolerance=2.0
 
 result() {
@@ -54,15 +61,16 @@ for mode in $modes; do
     if [ "$mode" = shift ]; then inputs="$inputs scan_en"; fi
     expected=""
     for port in $inputs; do expected="$expected $port:setup $port:hold"; done
-    for port in $outputs; do expected="$expected $port:output"; done
+    for port in $outputs; do expected="$expected $port:output $port:output_hold"; done
 
     # The scan_out gate holds the port at 0 wherever test_mode is 0, so func and bist must show no arc there.
     absent=""
-    if [ "$mode" = func ] || [ "$mode" = bist ]; then absent="scan_out[0]:output"; fi
+    if [ "$mode" = func ] || [ "$mode" = bist ]; then absent="scan_out[0]:output scan_out[0]:output_hold"; fi
 
     for corner in $corners; do
         name=${mode}_$corner
         model=$views/corvallis_afc_$name.lib
+        min_model=$views/corvallis_afc_${name}_min.lib
         spef_variable=CHECK_SPEF_$corner
         spef=${!spef_variable:-$build/final_$corner.spef}
         block_figures=$out/block_$name.txt
@@ -70,7 +78,7 @@ for mode in $modes; do
         rm -f "$block_figures" "$model_figures"
 
         missing=""
-        for file in "$database" "$model" $([ "$parasitics" = spef ] && echo "$spef"); do
+        for file in "$database" "$model" "$min_model" $([ "$parasitics" = spef ] && echo "$spef"); do
             [ -s "$file" ] || missing="$missing $file"
         done
         if [ -n "$missing" ]; then
@@ -90,7 +98,7 @@ for mode in $modes; do
         fi
 
         # MODEL
-        MODE=$mode CORNER=$corner CHECK_MODEL=$model CHECK_WRAPPER=$out/wrapper_$name.v \
+        MODE=$mode CORNER=$corner CHECK_MODEL=$model CHECK_MIN_MODEL=$min_model CHECK_WRAPPER=$out/wrapper_$name.v \
             CHECK_FIGURES=$block_figures CHECK_RESULTS=$model_figures \
             timeout 600 sta -no_init -no_splash -exit -threads "$threads" scripts/timing_model_cell.tcl \
             > "$out/model_$name.log" 2>&1
@@ -111,7 +119,7 @@ for mode in $modes; do
         done < <(awk -v mode="$mode" -v corner="$corner" -v expected="$expected" -v absent="$absent" -v tolerance="$tolerance" '
             function number(text) { return text ~ /^-?[0-9]+(\.[0-9]+)?$/ }
             function row(status, port, kind, block, model, difference, note) {
-                label = kind == "output" ? "clock-to-output" : "input " kind
+                label = kind == "output" ? "clock-to-output" : kind == "output_hold" ? "output hold" : "input " kind
                 printf "%-7s %-8s %-7s %-22s %-16s %9s %9s %9s%s\n", status, mode, corner, port, label, block, model,
                     difference, note == "" ? "" : "   " note
             }

@@ -23,7 +23,7 @@ files="$top.lef ${top}_m7_bands.txt $top.v $top.gds common.sdc ${top}_scan.stil 
 for corner in $corners; do files="$files ${top}_$corner.spef"; done
 for mode in $modes; do
     files="$files $mode.sdc"
-    for corner in $corners; do files="$files ${top}_${mode}_$corner.lib"; done
+    for corner in $corners; do files="$files ${top}_${mode}_$corner.lib ${top}_${mode}_${corner}_min.lib"; done
 done
 for file in $files; do
     if [ -s "$views/$file" ]; then result 0 "$file"; else result 1 "$file" "missing or empty"; fi
@@ -137,20 +137,27 @@ for supply in VDD VSS; do
     fi
 done
 
-# LIBERTY CELL AND CLOCK
+# LIBERTY LIBRARY, CELL AND CLOCK
+# The early model (_min) is read beside the hand-off model, so it must carry a library name of its own.
 for mode in $modes; do
     for corner in $corners; do
-        lib="$views/${top}_${mode}_$corner.lib"
-        status=$(awk -v top="$top" '
-            /^[ \t]*cell[ \t]*\(/ { line = $0; gsub(/[ \t"]/, "", line); if (line == "cell(" top "){") cell = 1 }
-            /^[ \t]*pin[ \t]*\(/ { line = $0; gsub(/[ \t"]/, "", line); clock_pin = (cell && line == "pin(clk){") }
-            clock_pin && /^[ \t]*clock[ \t]*:[ \t]*true/ { clock = 1 }
-            END { print (cell ? "" : "no cell " top) (cell && !clock ? "no clock pin clk" : "") }' "$lib" 2>/dev/null || echo "unreadable")
-        if [ -f "$lib" ] && [ -z "$status" ]; then
-            result 0 "$(basename "$lib") cell and clk"
-        else
-            result 1 "$(basename "$lib") cell and clk" "${status:-missing}"
-        fi
+        for library in ${top}_${mode}_$corner ${top}_${mode}_${corner}_min; do
+            lib="$views/$library.lib"
+            status=$(awk -v top="$top" -v library="$library" '
+                NR == 1 { line = $0; gsub(/[ \t"]/, "", line); named = (line == "library(" library "){") }
+                /^[ \t]*cell[ \t]*\(/ { line = $0; gsub(/[ \t"]/, "", line); if (line == "cell(" top "){") cell = 1 }
+                /^[ \t]*pin[ \t]*\(/ { line = $0; gsub(/[ \t"]/, "", line); clock_pin = (cell && line == "pin(clk){") }
+                clock_pin && /^[ \t]*clock[ \t]*:[ \t]*true/ { clock = 1 }
+                END {
+                    print (named ? "" : "no library " library " ") (cell ? "" : "no cell " top) \
+                        (cell && !clock ? "no clock pin clk" : "")
+                }' "$lib" 2>/dev/null || echo "unreadable")
+            if [ -f "$lib" ] && [ -z "$status" ]; then
+                result 0 "$library.lib library, cell and clk"
+            else
+                result 1 "$library.lib library, cell and clk" "${status:-missing}"
+            fi
+        done
     done
 done
 

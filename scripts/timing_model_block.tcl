@@ -46,7 +46,7 @@ foreach port $::env(CHECK_INPUTS) {
     lappend arcs [list $port setup] [list $port hold]
 }
 foreach port $::env(CHECK_OUTPUTS) {
-    lappend arcs [list $port output]
+    lappend arcs [list $port output] [list $port output_hold]
 }
 
 set lines {}
@@ -58,7 +58,7 @@ foreach arc $arcs {
         lappend lines "$port $kind none"
         continue
     }
-    if {$kind eq "output"} {
+    if {[is_output_arc $kind]} {
         set clock [get_name [$end target_clk]]
         set edge [expr {[[$end target_clk_edge] transition] eq "v" ? "fall" : "rise"}]
     } else {
