@@ -136,7 +136,7 @@ and tests the block.
 | `corvallis_afc_m7_bands.txt` | the 32 reserved M7 bands, left and right edge in um |
 | `corvallis_afc.v` | final netlist, without physical-only cells |
 | `corvallis_afc_SS.spef`, `corvallis_afc_FF.spef` | parasitics of the final layout (one RC model serves both) |
-| `corvallis_afc_MODE_CORNER.lib` | timing model for each mode (func, shift, capture, bist) at SS and FF, each written in a session with only its corner loaded |
+| `corvallis_afc_MODE_CORNER.lib`, `corvallis_afc_MODE_CORNER_min.lib` | timing models for each mode (func, shift, capture, bist) at SS and FF, each written in a session with only its corner loaded: the hand-off model for the late side and the early model, fitted to the block's output hold, for the early side (`read_liberty -max` and `-min`) |
 | `MODE.sdc`, `common.sdc` | constraints of each mode; port budgets count from a register near each tree's mean clock arrival, whose pin `flow/view_sdc.tcl` writes into `common.sdc` from the final database with the mean arrivals at SS and FF, so the views read no other file |
 | `scan_chains.txt`, `corvallis_afc_scan.stil` | the 16 chains in shift order, and their STIL definition for a test tool (`scripts/scan_def.py`) |
 | `tap_instructions.rst` | IR length and codes, data registers with their shift order, IDCODE and the BIST sequence, checked against the RTL |
