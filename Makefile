@@ -268,6 +268,12 @@ ir-layers:
 	        $(OPENROAD) scripts/ir_layers.tcl || exit 1; \
 	done
 
+.PHONY: ir-currents
+ir-currents:
+	@mkdir -p $(BUILD)/reports
+	@python3 scripts/ir_currents.py $(SIGNOFF_OUT)/full/ir > $(BUILD)/reports/ir_currents.txt; \
+	    status=$$?; cat $(BUILD)/reports/ir_currents.txt; exit $$status
+
 # VERIFICATION
 SIGNOFF_CONFIG := signoff/corvallis_afc.toml
 SIGNOFF_OUT    := build/signoff

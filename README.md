@@ -47,8 +47,8 @@ Release 1.2 closes the two own checks that failed on release 1.1:
   Every input arc of the check agrees with the block within 0.01 ps (5.3 to
   20.3 ps optimistic in release 1.1, 126 ps on `scan_en` in shift).
 
-Release 1.1 (commit a38cb86, run l3-f) was signed off with those two own
-checks failing. Release 1.0 (commit eb8f1bf, figures from commit 966749e on
+Release 1.1 (commit a38cb86, run l3-f) had SIGNOFF PASS, but those two own
+checks failed on it, so its views were not fit for hand-off. Release 1.0 (commit eb8f1bf, figures from commit 966749e on
 run l3-e) was not signed off. Its open item was the FF slew on one fitter net.
 
 ## Targets and results
@@ -155,6 +155,7 @@ command, which the project needs and does not contain.
 | `make gds`, `make views` | the GDS and the hand-off views in `build/flow/views` |
 | `make signoff` | every stage from a clean checkout, `signoff run` in every mode and corner, and the project's own view, timing-model, layout, scan, clock and four-state checks on the final database and netlist |
 | `make congestion` | the congestion picture of the global route |
+| `make ir-currents` | the largest current in each layer and via layer of the grid, overall and around the profile macro, and the worst supply point, from the sign-off command's IR files (after `make signoff`) |
 | `make ir-layers` | the static drop with each layer group of the grid made near ideal in turn, from the inputs of the sign-off command's IR step (after `make signoff`) |
 | `make cases`, `make lanes`, `make xcheck` | test cases from the reference model, the testbench at `LANES` 3 to 6, and the four-state check on the RTL |
 
