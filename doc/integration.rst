@@ -5,10 +5,8 @@ Corvallis-AFC integration notes
 is delivered as an abstract, timing models per mode and corner, a gate-level
 netlist with its SPEF, the constraints of the four modes, a scan chain
 definition and the TAP instruction map. Figures that come from a run are
-those of the final database of run l3-e unless a paragraph names another
-run. Run l3-f, from which the views of the release named in the README come,
-repeated l3-e up to the ECO and added four slew buffers there. Its clock
-insertion delays differ from l3-e's by 0.1 ps at most.
+those of the final database of run l3-k, from which the views of release 1.3
+come, unless a paragraph names another run.
 
 Outline
 -------
@@ -178,7 +176,7 @@ block's.
 
    * - rail
      - limit at full-load power
-     - final database, run signoff-l3-e
+     - final database, run signoff-l3-k
    * - VDD
      - 2.4%
      - 1.68% (10.6 mV)
@@ -186,8 +184,9 @@ block's.
      - 2.4%
      - 1.31% (8.2 mV)
 
-The full-load power of the run is 94.6 mW at SS, of which 50.9 mW is the
-macros' estimate, so the figure rests on that estimate too.
+The full-load power of the run is 94.7 mW at SS, of which about 51 mW is the
+macros' estimate (50.9 mW in run signoff-l3-e), so the figure rests on that
+estimate too.
 
 Clocks
 ------
@@ -220,7 +219,7 @@ Insertion delay
 ~~~~~~~~~~~~~~~
 
 The trees start at the pins. The insertion delays below are late arrivals at
-the register clock pins of the final database of run l3-e, in the functional
+the register clock pins of the final database of run l3-k, in the functional
 constraints with the flow's extracted parasitics (``make clock-report``).
 
 .. list-table::
@@ -232,20 +231,20 @@ constraints with the flow's extracted parasitics (``make clock-report``).
      - FF min / mean / max (ps)
    * - ``clk``
      - 10,912
-     - 303.7 / 322.8 / 354.8
-     - 178.3 / 195.9 / 224.4
+     - 303.8 / 323.0 / 355.0
+     - 178.5 / 196.1 / 224.5
    * - ``aclk``
      - 211
-     - 308.8 / 311.2 / 312.4
-     - 179.6 / 181.9 / 183.2
+     - 334.6 / 337.1 / 338.4
+     - 194.5 / 196.9 / 198.3
    * - ``tck``
      - 59
-     - 120.5 / 132.2 / 138.4
-     - 71.7 / 79.4 / 82.5
+     - 120.4 / 131.9 / 138.2
+     - 71.6 / 79.1 / 82.5
 
 The SRAM clock pins are taken off the ``clk`` tree ahead of the registers and
-arrive 42.7 to 55.5 ps before the register mean at FF at the pilot macros,
-66.5 ps at the tap store and 70.3 ps at the profile macro.
+arrive 42.8 to 55.6 ps before the register mean at FF at the pilot macros,
+66.6 ps at the tap store and 70.4 ps at the profile macro.
 
 Latency to match
 ~~~~~~~~~~~~~~~~
@@ -266,21 +265,23 @@ the tree in their arcs.
      - latency at FF (ps)
    * - ``clk``
      - pilot, sample and derotated streams, scan
-     - 299.5
-     - 182.2
+     - 299.6
+     - 182.3
    * - ``aclk``
      - AXI4-Lite
-     - 292.6
-     - 171.3
+     - 317.1
+     - 185.5
    * - ``tck``
      - TAP
-     - 122.5
-     - 73.8
+     - 122.2
+     - 73.5
 
-These are sign-off's mean arrivals on the final database (run
-signoff-l3-e). ``aclk`` arrives 6.9 ps before ``clk`` at SS and 10.9 ps
-before it at FF, after the ECO took two balance buffers out of the ``aclk``
-tree.
+These are the mean arrivals that ``flow/view_sdc.tcl`` writes into the
+views' ``common.sdc`` from the final database of run l3-k. At SS they equal
+the means of sign-off's port skew items (run signoff-l3-k). ``aclk`` arrives 17.5 ps after
+``clk`` at SS and 3.2 ps after it at FF. The ECO took one of the ten
+balance buffers out of the ``aclk`` tree, the number that gave the best
+worst margin over the crossing paths of both directions.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -304,9 +305,10 @@ were 5.3 to 20.3 ps optimistic (126 ps on ``scan_en``'s setup in shift at
 SS, run l3-f). ``flow/timing_model.tcl`` therefore records the block's
 derated slack on every setup and hold value, and
 ``flow/timing_model_fit.tcl`` moves each value by what the model, under the
-mode's SDC with its derates, misses that slack by. The values moved by up to
-35 ps in func and 126 ps in shift. The reset inputs keep the values as
-written, since the SDC bounds them by set_max_delay alone.
+mode's SDC with its derates, misses that slack by. On run l3-k the values
+moved by up to 36.2 ps in func, capture and bist and 126.2 ps in shift. The
+reset inputs keep the values as written, since the SDC bounds them by
+set_max_delay alone.
 
 Each output has one clock-to-output table, which the writer takes from the
 late path. Read for hold as well, it made output hold at the top 5.6 to
@@ -314,15 +316,16 @@ late path. Read for hold as well, it made output hold at the top 5.6 to
 ``s_axis_pilot_tready`` (run l3-i). The early model is the hand-off model
 with each clock-to-output table moved so that, under the SDC's derates, it
 gives the block's own output hold slack. The tables moved down by 6.0 to
-84.2 ps at FF and 12.6 to 132.6 ps at SS.
+84.3 ps at FF and 12.6 to 132.2 ps at SS.
 
 These fitted values are what the check compares, so on the input setup and
-hold and on the output hold its agreement within 0.01 to 0.62 ps confirms
-that the fits reached the models, and is not an independent measure of them.
+hold and on the output hold its agreement (within 0.01 ps on the inputs and
+0.42 ps on the output hold, run l3-k) confirms that the fits reached the
+models, and is not an independent measure of them.
 The SDC's output load (4 fF) is kept out of the models, because the writer
 had built it into every output table and the top level's load then came on
 top of it (4 to 10 ps pessimistic on run l3-e). Without it the
-clock-to-output arcs agree with the block to 0.23 to 0.74 ps. The rest is
+clock-to-output arcs read 0.29 to 0.45 ps earlier than the block (run l3-k). The rest is
 the delay of the output port's own wire, which the models leave out. In func
 and bist the scan outputs have no arc, because their ``test_mode`` gates hold
 them at 0.
@@ -456,7 +459,7 @@ capture constraints time, needs two functional-rate pulses from the tester
 or a clock controller of the top level, and the view does not describe it.
 
 Every scan port meets its budget in every mode and corner of run
-signoff-l3-e, so the tester needs no extra hold on any ``scan_in`` bit.
+signoff-l3-k, so the tester needs no extra hold on any ``scan_in`` bit.
 Each ``scan_out`` passes an AND gate with ``test_mode`` ahead of its port
 buffer, so the outputs are 0 outside test mode.
 
@@ -519,12 +522,12 @@ estimates until the macros have characterized corner views:
 
 - macro access, setup and hold times at SS and FF, and with them the slack of
   the pilot read, the tap store and the profile paths
-- the SRAM clock lead of 42.7 to 70.3 ps at FF and the hold margin at the
+- the SRAM clock lead of 42.8 to 70.4 ps at FF and the hold margin at the
   macro inputs that it sets
 - macro power, taken from the specification as 2.5 mW per active 256x128
   macro and 0.5 mW for the 64x28 macro
-- the full-load power of 94.6 mW at SS and the IR drop computed from it on
-  the final database of run signoff-l3-e
+- the full-load power of 94.7 mW at SS and the IR drop computed from it on
+  the final database of run signoff-l3-k
 
 The top level should keep margin on its supply and thermal budget for these
 figures until the macro views are replaced.

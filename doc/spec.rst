@@ -584,14 +584,15 @@ and the profile macro by 71 ps (run cts-l3-b), and hold repair covers the rest.
 
 The 60 ps lead is a means, not a limit. What it must give is the macros' 50 ps
 input hold at every corner and the pilot read's setup. On the final database
-of run l3-e the pilot macros lead the registers by 42.7 to 55.5 ps at FF, the
-tap store by 66.5 ps and the profile macro by 70.3 ps. In sign-off's timing
-of that database (run signoff-l3-e, and again in run signoff-l3-f, whose ECO
-added four slew buffers) the worst hold slack of every mode is
-+2.9 ps at FF, +4.6 ps at TT and +6.2 ps at SS, all on register paths, so
-every macro input meets its hold at every corner with margin to spare. The
-worst setup path at SS (+5.8 ps) lies inside a correlator lane, not on the
-pilot read. The hold buffers of the whole block take 0.77% of the cell area.
+of run l3-k the pilot macros lead the registers by 42.8 to 55.6 ps at FF, the
+tap store by 66.6 ps and the profile macro by 70.4 ps (``make clock-report``).
+On the extracted wires before the ECO's repair, the worst macro input has
+31.3 ps of hold slack beyond its 50 ps, and the pilot read 451.5 ps of setup
+slack (the ECO's log). In sign-off's timing of the final database (run
+signoff-l3-k) the worst hold slack of every mode is +6.9 ps at FF, +10.7 ps at
+TT and +12.6 ps at SS, all on register paths, and the worst setup path at SS
+(+2.4 ps) is an ``aclk`` to ``clk`` crossing, not the pilot read. The hold
+buffers of the whole block take 0.83% of the cell area.
 We therefore take the lead reached as sufficient.
 
 Power and routing

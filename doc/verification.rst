@@ -218,11 +218,17 @@ Figures
      -
 
 ``symbol_cycles`` includes the poll delay, so it bounds the specified figure
-from above. It is taken only over pairs whose first symbol has been correlated
-before the second arrives, as it is with the real 140,288-cycle spacing of a
-pair. The workload case sends its first two pairs that way. A stim command 6
-then ends the timed part, and the pairs after it come back to back, so that a
-complete symbol waits for the lanes while the fitter runs (the power window).
+from above. In the workload case it is taken only over pairs whose first
+symbol has been correlated before the second arrives, as it is with the real
+140,288-cycle spacing of a pair. The workload case sends its first two pairs
+that way. A stim command 6 then ends the timed part, and the pairs after it
+come back to back, so that a complete symbol waits for the lanes while the
+fitter runs (the power window). Sign-off judges the workload run's figure
+(73,024 cycles in run signoff-l3-k, the same in the resets run). The
+converge, errors, bist, limits and small_taps cases send the two symbols of
+a pair back to back, so the second waits for the lanes behind the first, and
+their figures (143,964 to 146,944 cycles in the same run) count two symbols'
+passes.
 It fails on ``derotator_latency`` over 12 and ``bist_cycles`` over
 50,000, which the interface specification requires. The bench predicts
 which symbols pair from ``tuser``, the beat count, ``PAIR_TIMEOUT`` and BIST,
@@ -447,11 +453,9 @@ Mutants
 -------
 
 The sign-off draw of 30 mutants over all modules catches 27 (90%, against a
-bar of 85%), and the control draw catches 18 of 20 (90%, bar 70%). These are
-the figures of the mutant run of 2026-12-23
-(``signoff run --only lock,design,bench,mutants``, eleven runs). The draw is
-the same as before, because the RTL is unchanged. In that run the mutants
-check failed only on its pending row, which no longer covers a failure.
+bar of 85%), and the control draw catches 18 of 20 (90%, bar 70%), in run
+signoff-l3-k with the eleven runs. The draw has been the same in every run
+since the RTL froze.
 
 Five survivors of earlier draws led to better tests:
 
@@ -487,10 +491,8 @@ The control draw leaves the low bit of a lane's power index inverted while
 the lane is idle, which the next start clears, and bit 13 of the drop counter,
 which needs 8,192 dropped symbols.
 
-The eleven bench runs took 51 s together in that run, more than the 40 s
-that the sign-off command asks for, on a machine loaded by other jobs. The
-nine older runs took 28 s in the last full sign-off run, and the two new ones
-took 1.8 s of the 51 s.
+The eleven bench runs took 21.0 s of simulation together in run
+signoff-l3-k, within the 40 s that the sign-off command asks for.
 
 Own checks
 ----------

@@ -310,6 +310,9 @@ lane register at the north edge, and M9 carries the largest current of the
 grid. The layer shares of the drop are in the table
 before this one.
 
+``make ir-currents`` on signoff-l3-k gives every figure of the table again
+within 0.001 mA, and the same worst points (10.56 mV on VDD, 8.25 mV on VSS).
+
 These files exist only for the new grid. The database and the sign-off folder
 of signoff-l3-a were not kept, so the same table for the old grid was not
 made, and the before side of the per-layer comparison is the VDD estimate at

@@ -184,4 +184,23 @@ cause and fix of each.
      - 0 (router)
      - 15,916
      - signoff_l3i
-
+   * - l3-j
+     - 8494d09, frozen RTL of bc96e23, one `make signoff` from a clean checkout and an empty build folder
+     - GDS, views and every own step passed (four-state, scan, layout, clock report, scan shift, views 33, timing models 100); the machine was shut down while the sign-off command ran, so the run has no verdict and its files are lost; its ECO lines are in the record of l3-k, which repeats it
+     - -22.8 extracted before the ECO (aclk to clk crossing), +6.6 after the balance (flow's extraction)
+     -
+     - +16.0 ps on the crossings after the balance (flow's extraction)
+     - 0
+     - 0 (router)
+     -
+     - signoff_l3k
+   * - l3-k
+     - 44eeffc, frozen RTL of bc96e23, one uninterrupted `make signoff` from a clean checkout and an empty build folder
+     - GDS, views, own checks and sign-off, SIGNOFF PASS (signoff-l3-k), every own step passing; release 1.3
+     - -22.8 extracted before the ECO (aclk to clk crossing), +2.4 after it (flow and sign-off)
+     -
+     - +6.9 ps (sign-off, FF)
+     - 0
+     - 0 (router)
+     - 15,926
+     - signoff_l3k

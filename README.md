@@ -9,83 +9,82 @@ Each loop drives an NCO derotator on the 122.88 Msps sample stream ahead of
 channel estimation. It is one flat block on ASAP7 at 983.04 MHz, with ten SRAM
 macros, full scan, memory BIST and an IEEE 1149.1 TAP.
 
-![routed layout of run l3-i without fill and filler cells: the macro row along the north edge with its channels, the logic band below with the profile macro, and the M7 and M9 straps](runs/route_l3i.png)
+![routed layout of run l3-k without fill and filler cells: the macro row along the north edge with its channels, the logic band below with the profile macro, and the M7 and M9 straps](runs/route_l3k.png)
 
-The picture is of run l3-i, drawn by `flow/picture.py` from its final DEF.
+The picture is of run l3-k, drawn by `flow/picture.py` from its final DEF.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit 9ed339f. Its figures come from one `make signoff` from a clean checkout into an
-empty build folder (run l3-i, `runs/signoff_l3i.rst`). The run started at commit c1b4f48. During global
-routing the checkout was brought forward to commit e3137a6, which changes only the timing-model check and the
-verification plan, before either was read. Detailed routing was ended six minutes in by the kernel's
-out-of-memory killer, because the sign-off command of run l3-h was running beside it. `make signoff` was then
-started again in the same checkout and build folder, and it went on from detailed routing with the earlier
-stages as they were. Every file that the run read is therefore that of e3137a6. The commits from e3137a6 to
-the release add `make ir-layers`, which `make signoff` does not run, and change documents. The design is
-signed off, and every own step of the same `make signoff` passed:
+Release 1.3 is the commit that adds this section. Its figures come from one
+uninterrupted `make signoff` from a clean checkout of commit 44eeffc into an
+empty build folder (run l3-k, `runs/signoff_l3k.rst`). The commits after
+44eeffc add `make ir-currents`, which `make signoff` does not run, and change
+documents and run records. The design is signed off, and every own step of
+the same `make signoff` passed:
 
     SIGNOFF PASS corvallis_afc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     make signoff: every step passed
 
-`signoff run signoff/corvallis_afc.toml --release -j 5` on the same build folder ran beside the sign-off
-step of this run, once that step had started, and passed. Its record check compared the figures with
-`runs/signoff.csv` of the checkout, into which signoff-l3-h's figures had been copied before it started, and
-over which `make signoff` wrote signoff-l3-i's while it ran.
-The two sets are equal, since the final DEF, netlist and SPEF of the two runs are identical:
+`signoff run signoff/corvallis_afc.toml --release -j 10` on the same build
+folder, after `make signoff` had written signoff-l3-k's figures into
+`runs/signoff.csv`, passed in 62 minutes, its record check comparing those
+figures:
 
     SIGNOFF PASS corvallis_afc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Release 1.2 closes the two own checks that failed on release 1.1:
+Release 1.3 changes three things from release 1.2:
 
-- Each `scan_out` now passes an AND gate with `test_mode`, added by the ECO
-  stage ahead of its port buffer, so the port is 0 in functional use. The
-  four-state check on the final netlist passes (12 `scan_out` bits were
-  unknown after reset in release 1.1).
-- Every setup and hold value of the timing models is fitted to the block's
-  slack under the SDC's derates, which OpenROAD's model writer leaves out.
-  Every input arc of the check agrees with the block within 0.01 ps (5.3 to
-  20.3 ps optimistic in release 1.1, 126 ps on `scan_en` in shift).
+- The ECO chooses how many `aclk` balance buffers to take out from the
+  crossing paths of both directions in the functional and the shift view,
+  and repairs hold to a margin of 7 ps (3 ps before), since a top level's
+  own timing reads a block's hold a few ps worse than the block alone. Hold
+  rose to +6.9 ps at FF and setup fell to +2.4 ps at SS.
+- Each mode and corner has an early timing model (`_min`), fitted to the
+  block's output hold, for the top level's early side.
+- The SDC views are self-contained, and the TAP map gives the shift order
+  and the BIST sequence.
 
-Release 1.1 (commit a38cb86, run l3-f) had SIGNOFF PASS, but those two own
-checks failed on it, so its views were not fit for hand-off. Release 1.0 (commit eb8f1bf, figures from commit 966749e on
-run l3-e) was not signed off. Its open item was the FF slew on one fitter net.
+Release 1.2 (commit 9ed339f, run l3-i) was signed off, with every own step
+passing. Release 1.1 (commit a38cb86, run l3-f) had SIGNOFF PASS, but two own
+checks failed on it, so its views were not fit for hand-off. Release 1.0
+(commit eb8f1bf, figures from commit 966749e on run l3-e) was not signed
+off. Its open item was the FF slew on one fitter net.
 
 ## Targets and results
 
-Figures come from the sign-off command on the final database of run l3-i
-(signoff-l3-i) and from the own steps of the same `make signoff`, unless a
-row names another run. Runs l3-e, l3-f and l3-i are the same up to the ECO,
-so the figures named l3-e hold for all three.
+Figures come from the sign-off command on the final database of run l3-k
+(signoff-l3-k, commit 44eeffc) and from the own steps of the same `make
+signoff`, unless a row names another run. Runs l3-e to l3-k are the same up
+to the ECO, so the figures named l3-e hold for all of them.
 
 | target | limit | result | run |
 |---|---|---|---|
-| core clock `clk`, setup | 983.04 MHz (1.017253 ns), no violation | +5.8 ps at SS in func, capture and bist; +136 ps at TT, +199 ps at FF; shift +2.21 ns | signoff-l3-i |
-| hold, every mode | no violation | +6.2 ps at SS, +4.6 ps at TT, +2.9 ps at FF, on register paths | signoff-l3-i |
-| symbol time (`symbol_cycles`) | at most 140,000 cycles | 73,024 | signoff-l3-i, bench |
-| derotator latency (`derotator_latency`) | at most 12 cycles | 11 | signoff-l3-i, bench |
-| BIST on all ten macros (`bist_cycles`) | at most 50,000 cycles | 5,147 to 5,163 on the RTL; the bist and bist_fault runs pass on the synthesized and the final netlist | signoff-l3-i, bench and gatesim |
+| core clock `clk`, setup | 983.04 MHz (1.017253 ns), no violation | +2.4 ps at SS in func, capture and bist; +137 ps at TT, +199 ps at FF; shift +2.21 ns | signoff-l3-k |
+| hold, every mode | no violation | +12.6 ps at SS, +10.7 ps at TT, +6.9 ps at FF, on register paths | signoff-l3-k |
+| symbol time (`symbol_cycles`) | at most 140,000 cycles | 73,024 | signoff-l3-k, bench |
+| derotator latency (`derotator_latency`) | at most 12 cycles | 11 | signoff-l3-k, bench |
+| BIST on all ten macros (`bist_cycles`) | at most 50,000 cycles | 5,147 to 5,163 on the RTL; the bist and bist_fault runs pass on the synthesized and the final netlist | signoff-l3-k, bench and gatesim |
 | correlator lanes | 3 to 6 | 3 | synth-l3 |
-| synthesized cells | at most 150,000 (1.5 x 100,000) | 118,817 (110,228 without buffers and ties) | signoff-l3-i, size |
-| code coverage | 90% of lines and of branches | 99.5% of lines, 98.5% of branches | signoff-l3-i, coverage |
-| mutants | 85% of 30, 70% of 20 in control logic | 90% (27 of 30), control 90% (18 of 20) | signoff-l3-i, mutants |
-| die and core | 286.2 x 192.24 um die, 1.5:1 core | 286.2 x 192.24 um die (55,019 um2), 281.88 x 187.92 um core (1.50) | signoff-l3-i, goals |
+| synthesized cells | at most 150,000 (1.5 x 100,000) | 118,817 (110,228 without buffers and ties) | signoff-l3-k, size |
+| code coverage | 90% of lines and of branches | 99.5% of lines, 98.5% of branches | signoff-l3-k, coverage |
+| mutants | 85% of 30, 70% of 20 in control logic | 90% (27 of 30), control 90% (18 of 20) | signoff-l3-k, mutants |
+| die and core | 286.2 x 192.24 um die, 1.5:1 core | 286.2 x 192.24 um die (55,019 um2), 281.88 x 187.92 um core (1.50) | signoff-l3-k, goals |
 | starting utilization | 52% | 51.6% after taps | `make check-layout` |
-| SLVT share | at most 25% of cells | 21.7% of cells, 19.5% of cell area | `make check-layout` |
-| hold buffers | under 8% of cell area | 1,680 buffers, 0.77% of cell area | `make check-layout` |
+| SLVT share | at most 25% of cells | 21.64% of cells, 19.43% of cell area | `make check-layout` |
+| hold buffers | under 8% of cell area | 1,815 buffers, 0.83% of cell area | `make check-layout` |
 | scan chains | 16, lengths within 2% | 16 chains of 694 and 695 flops (0.14%), one lockup latch, each `scan_out` gated by `test_mode`; shift simulation of every chain and the four-state check on the final netlist pass | `make check-scan-final scan-shift` |
-| macro clock lead (review finding R9) | about 60 ps at FF | 42.7 to 55.5 ps at the pilot macros, 66.5 at the tap store, 70.3 at the profile macro; every macro input meets hold | `make clock-report`, signoff-l3-e |
-| clock skew and balance | | skew 47.8 ps; `aclk` mean arrival 6.9 ps ahead of `clk` at SS and 10.9 ps at FF (41 ps behind in signoff-l3-a) | signoff-l3-e; the `aclk` figures repeat in signoff-l3-i |
-| global routing | no overflow | no overflow on M2 to M7, M2 at 49.1% of its capacity | l3-e, l3-f, l3-i |
-| detailed routing | no violation | 0 router violations; sign-off finds 0 shorts and 0 opens of 123,261 nets | l3-i, signoff-l3-i |
-| DRC, LVS, GDS | clean | drc and lvs pass (the kit has no device deck; the drc deck ran on 116 of 580 windows) | signoff-l3-i |
-| power at full load | | 94.6 mW at SS, 50.9 mW of it the macros' estimate | signoff-l3-i; macro share from signoff-l3-e |
-| static IR drop | at most 2.4% | 1.68% on VDD, 1.31% on VSS (4.67% and 4.23% on the old grid) | signoff-l3-i, `runs/ir_grid.rst` |
-| slew | at most 0.32 ns | 0 pins over; worst 0.2764 ns at FF, 0.2735 ns at SS (0.3322 ns at FF in signoff-l3-e) | signoff-l3-i |
-| port buffers | every port buffered | every port buffered (666 buffers) | signoff-l3-i |
-| M7 tracks left to signals | at least 50% | 51.9%, the reserved third of M7 empty | `make check-layout` |
-| timing models against the block | | inputs within 0.01 ps (fitted to the block's derated slack; 5.3 to 20.3 ps optimistic as written); outputs within 0.29 to 0.45 ps; no `scan_out` arc in func and bist | `make check-timing-models`, l3-i |
-| CI time | about 20 minutes | 11 to 15 minutes, from 51 before timing-driven placement left CI | dry runs of `.ci/run` |
+| macro clock lead (review finding R9) | about 60 ps at FF | 42.8 to 55.6 ps at the pilot macros, 66.6 at the tap store, 70.4 at the profile macro; every macro input meets hold | `make clock-report`, signoff-l3-k |
+| clock skew and balance | | skew 51.1 ps on `clk` at SS (`make clock-report`); `aclk` mean arrival 17.5 ps behind `clk` at SS and 3.2 ps at FF (41 ps behind in signoff-l3-a, 6.9 ps ahead in signoff-l3-i); the worst crossing setup +2.4 ps | signoff-l3-k |
+| global routing | no overflow | no overflow on M2 to M7, M2 at 49.1% of its capacity | l3-e to l3-k |
+| detailed routing | no violation | 0 router violations; sign-off finds 0 shorts and 0 opens of 123,397 signal nets | l3-k, signoff-l3-k |
+| DRC, LVS, GDS | clean | drc and lvs pass (the kit has no device deck; the drc deck ran on 116 of 580 windows) | signoff-l3-k |
+| power at full load | | 94.7 mW at SS, 50.9 mW of it the macros' estimate | signoff-l3-k; macro share from signoff-l3-e |
+| static IR drop | at most 2.4% | 1.68% on VDD, 1.31% on VSS (4.67% and 4.23% on the old grid) | signoff-l3-k, `runs/ir_grid.rst` |
+| slew | at most 0.32 ns | 0 pins over; worst 0.2764 ns at FF, 0.2735 ns at SS (0.3322 ns at FF in signoff-l3-e) | signoff-l3-k |
+| port buffers | every port buffered | every port buffered | signoff-l3-k |
+| M7 tracks left to signals | at least 50% | 51.9%, the reserved third of M7 empty | `make check-layout`, l3-k |
+| timing models against the block | | inputs within 0.01 ps (fitted to the block's derated slack; 5.3 to 20.3 ps optimistic as written); clock-to-output within 0.29 to 0.45 ps; output hold of the early models within 0.42 ps; no `scan_out` arc in func and bist | `make check-timing-models`, l3-k |
+| CI time | about 20 minutes | 11 to 17 minutes on a quiet machine (29 beside other runs), from 51 before timing-driven placement left CI | dry runs of `.ci/run` |
 
 ## Status
 
@@ -97,13 +96,13 @@ Closed:
 - code coverage and mutants above their bars
 - setup and hold in every mode and corner, the shorts at the macro row, the static drop, the port buffers and the clock balance, each fixed at its cause and passed from signoff-l3-e on
 - the FF slew on one fitter net, split in the ECO and passed from signoff-l3-f on
-- SIGNOFF PASS from one `make signoff` on a clean checkout, with every own step passing (run l3-i)
+- SIGNOFF PASS from one uninterrupted `make signoff` on a clean checkout, with every own step passing (run l3-k, release 1.3)
 - 16 scan chains with their chain file, STIL definition and shift simulation on the final netlist, and each `scan_out` held at 0 outside test mode by its `test_mode` gate
 - the four-state check on the final netlist
 - flow from RTL to GDS with the timing ECO on the routed database, from a clean build folder in `make signoff`
-- the hand-off views, built from the ECO's database and checked (`views: 33 passed`), the timing models fitted to the block's derated slack and written without the SDC's output load
+- the hand-off views, built from the ECO's database and checked (`views: 54 passed`), the timing models fitted to the block's derated slack and written without the SDC's output load, with an early model for each mode and corner
 - `make check-layout`, with the macros' LOCKED status kept through the ECO
-- the static drop by layer group on the final layout (`make ir-layers`, `runs/ir_grid.rst`)
+- the static drop by layer group on the final layout and the grid currents by layer (`make ir-layers`, `make ir-currents`, `runs/ir_grid.rst`)
 
 Open:
 - mutants 7, 21 and 25 survive, each listed with its argument in the verification plan (`doc/verification.rst`)
@@ -113,7 +112,7 @@ Open:
 
 The plan estimated about 50,000 placed instances. At `LANES` 3, the smallest
 value the specification accepts, synthesis gives 118,817 cells (110,228
-without buffers and ties), and the final layout of run l3-i places 122,912
+without buffers and ties), and the final layout of run l3-k places 123,048
 cells with the taps, the buffers of the tree and the repairs and the 16 `scan_out` gates, before fill. A lane is about 13,000 cells, and the fitter and the
 derotator about 23,000 each, because the arithmetic that the specification
 fixes (eight partial-product multipliers per lane, 36-bit accumulators, the
@@ -173,7 +172,11 @@ on a clean clone with an empty HOME passed in 11 minutes at commits 111187a
 and bf40eb8 (at the lowest CPU priority beside a flow run), and in 13 minutes
 at commit 520d0e2 beside the flow run of l3-f, and in 15 minutes at the
 release commit a38cb86, at the lowest CPU priority beside the release run, and in 11 minutes at commit
-2d817bc, after release 1.2, on an idle machine.
+2d817bc, after release 1.2, on an idle machine, and in 17 minutes at commit
+44eeffc, at the lowest CPU priority beside the sign-off command of run l3-j,
+and in 29 minutes at commit 50e44b0, at the lowest CPU priority beside the
+release run of l3-k and four timing sessions, with the machine's load at
+about 22 on 15 cores.
 
 The block is flat, so the requirement's flat timing script across a hierarchy
 does not apply, and there is none.
