@@ -223,8 +223,8 @@ clean:
 # route still run alone, since no other step can start before the final database. BIST on the final netlist,
 # with and without a macro fault, is among the bench runs that the sign-off command repeats on that netlist.
 SIGNOFF_STEPS := views signoff-run xcheck xcheck-final check-layout check-scan-final clock-report scan-shift \
-    check-timing-models
-.PHONY: signoff signoff-run check-layout clock-report scan-shift xcheck-final check-timing-models
+    check-timing-models check-model-top
+.PHONY: signoff signoff-run check-layout clock-report scan-shift xcheck-final check-timing-models check-model-top
 signoff:
 	@$(MAKE) --no-print-directory -k -j3 --output-sync=target $(SIGNOFF_STEPS) \
 	    && echo "make signoff: every step passed" \
@@ -240,6 +240,10 @@ xcheck-final: $(BUILD)/final.v
 check-timing-models: $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(VIEWS)/corvallis_afc_$(mode)_$(corner).lib \
         $(VIEWS)/corvallis_afc_$(mode)_$(corner)_min.lib))
 	scripts/check_timing_models.sh $(VIEWS)
+
+# The models against flat timing of the netlist and SPEF, in a small top level with real edges and loads.
+check-model-top: $(VIEW_FILES)
+	CHECK_OUT=$(BUILD)/model_top scripts/check_model_top.sh $(VIEWS)
 
 check-layout: $(BUILD)/final.odb $(BUILD)/taps.odb
 	CHECK_DB=$< $(OPENROAD) scripts/check_layout.tcl 2>&1 | grep -v "^\[\|^$$"; exit $${PIPESTATUS[0]}

@@ -337,6 +337,66 @@ the clock inputs included), which the models leave to the top level. A block
 session with the driving cell and load kept gives the sign-off command's
 slacks within 0.01 ps.
 
+At the top level
+~~~~~~~~~~~~~~~~
+
+We also timed the models where a top level uses them (``make
+check-model-top``). A small top level launches every timed input of the
+block from a flop and catches every output in one, and drives each block
+clock pin through a BUFx4. It is timed once with the models and once flat,
+with the final netlist and the SPEF joined to the top's pins, and each block
+pin's worst setup and hold slack is compared. On the views of run l3-k the
+models differ from the flat timing as follows (model less flat, so a positive
+figure is optimistic):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - input setup (ps)
+     - input hold (ps)
+     - output setup (ps)
+     - output hold (ps)
+   * - SS
+     - +4.8 to +18.5
+     - -14.6 to -0.1
+     - +3.3 to +7.5
+     - -5.2 to -1.6
+   * - FF
+     - +1.5 to +10.4
+     - -9.5 to -0.7
+     - -2.8 to +2.9
+     - -2.0 to +2.9
+
+With an 11 to 13 fF load on every pin net (one CKINVDCx20 input), the input
+setup figures grow to +55.5 ps at SS and +26.8 ps at FF. The models read the
+same in all four modes. The check fails on nearly every input setup row at
+both corners, on every output setup row at SS and on the ``aclk`` and
+``tck`` outputs at FF, and on 259 to 275 output hold rows at FF, so the
+models are optimistic at a real top level.
+
+The cause is that the models' setup and hold values are scalars, and their
+clock-to-output tables depend on load only, so they ignore the edges that
+the top level brings:
+
+- A 58 ps edge from a top-level flop (191 ps with the load) slows each
+  input's port buffer, which the scalar setup cannot see. This is about
+  20 ps of the worst input setup figure at SS.
+- The BUFx4 edge on ``clk`` crosses the pin's 12.5 fF wire and reaches the
+  root buffers with 89 ps of slew, so the tree runs about 18 ps later at SS
+  and 9 ps later at FF than at the point where the models were fitted. This
+  makes the outputs late (output setup) and the inputs' capture late (input
+  setup pessimistic, hold optimistic).
+- The models lump the 17 fF of the ``clk`` pin onto the top's driver, which
+  then switches 9.3 ps later at SS than it does flat.
+
+A remainder of 4 to 7 ps on the ``clk`` paths is not explained. Until the
+models carry tables by input and clock slew, the top level should time the
+block's interface paths flat, with the netlist and SPEF as in the check, or
+add these differences to its margins for edges like the check's: 19 ps on
+input setup and 8 ps on output setup at SS, and 11 ps and 3 ps at FF, with
+3 ps on output hold at FF. Slower edges need more.
+
 Resets
 ------
 

@@ -553,6 +553,14 @@ any miss.
      - the LSB of ``u_re`` held at 1 in its product with the low slice of
        ``v_im`` (sign-off mutant 22, ``FREQ0`` 0x00007B0A where 0x00007ADD is
        expected)
+   * - ``scripts/check_model_top.sh`` (``make check-model-top``)
+     - the timing models against flat timing of the netlist and SPEF in a
+       small top level with real flops, a BUFx4 on each clock pin and, in a
+       second variant, a load on every pin net; a row fails where the model
+       is more than 2 ps optimistic or has a path that the netlist lacks
+     - the models as the writer gave them (input setup up to 45.3 ps and
+       output hold up to 123.9 ps optimistic at SS), and the fitted models
+       of run l3-k (see Listed misses)
    * - ``scripts/check_floorplan.tcl``
      - utilization, aspect, macro row and orientation, keep-outs, pin sides,
        layers, supply connections, the M7 reservation and the scan chains
@@ -629,8 +637,19 @@ any miss.
 Listed misses
 -------------
 
-No own check fails on run l3-i. Two failed on release 1.1 (run l3-f) and
-were fixed at their causes:
+Every own step of run l3-k's `make signoff` passed. ``make
+check-model-top``, written after that run, fails on its views with 9,854 of
+21,600 rows (``runs/model_top_l3k.rst``). The models are optimistic at a
+top level by up to 18.5 ps on input setup and 7.5 ps on output setup at SS,
+and by up to 2.9 ps on output hold at FF, because their setup and hold values
+are scalars and their clock-to-output tables depend on load only, so they
+ignore the input and clock edges that the top level brings. The models are
+not changed, and the integration notes give the top level's margins until
+they carry slew-dependent tables. A remainder of 4 to 7 ps on ``clk`` paths
+was not traced.
+
+Two own checks failed on release 1.1 (run l3-f) and were fixed at their
+causes:
 
 - ``make xcheck-final`` found 12 of the 16 ``scan_out`` bits unknown in every
   cycle after reset, because those chains end on flops without a reset and

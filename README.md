@@ -15,7 +15,7 @@ The picture is of run l3-k, drawn by `flow/picture.py` from its final DEF.
 
 ## Release 1.3
 
-Release 1.3 is the commit that adds this section. Its figures come from one
+Release 1.3 is commit 1720e8b. Its figures come from one
 uninterrupted `make signoff` from a clean checkout of commit 44eeffc into an
 empty build folder (run l3-k, `runs/signoff_l3k.rst`). The commits after
 44eeffc add `make ir-currents`, which `make signoff` does not run, and change
@@ -43,6 +43,12 @@ Release 1.3 changes three things from release 1.2:
   block's output hold, for the top level's early side.
 - The SDC views are self-contained, and the TAP map gives the shift order
   and the BIST sequence.
+
+After the release, main adds `make check-model-top` to `make signoff`. It
+times the timing models at a small top level against flat timing of the
+netlist and SPEF, and it fails on release 1.3's views, so `make signoff` on
+main now ends with a failed step (see Open below and `runs/model_top_l3k.rst`).
+The design, the flow and the views are unchanged.
 
 Release 1.2 (commit 9ed339f, run l3-i) was signed off, with every own step
 passing. Release 1.1 (commit a38cb86, run l3-f) had SIGNOFF PASS, but two own
@@ -83,6 +89,7 @@ to the ECO, so the figures named l3-e hold for all of them.
 | slew | at most 0.32 ns | 0 pins over; worst 0.2764 ns at FF, 0.2735 ns at SS (0.3322 ns at FF in signoff-l3-e) | signoff-l3-k |
 | port buffers | every port buffered | every port buffered | signoff-l3-k |
 | M7 tracks left to signals | at least 50% | 51.9%, the reserved third of M7 empty | `make check-layout`, l3-k |
+| timing models at a top level | | optimistic by up to 18.5 ps (input setup) and 7.5 ps (output setup) at SS with a 58 ps input edge and a BUFx4 on each clock pin, up to 55.5 ps on input setup with 11 fF more on the pin nets; fails | `make check-model-top` on l3-k's views |
 | timing models against the block | | inputs within 0.01 ps (fitted to the block's derated slack; 5.3 to 20.3 ps optimistic as written); clock-to-output within 0.29 to 0.45 ps; output hold of the early models within 0.42 ps; no `scan_out` arc in func and bist | `make check-timing-models`, l3-k |
 | CI time | about 20 minutes | 11 to 17 minutes on a quiet machine (29 beside other runs), from 51 before timing-driven placement left CI | dry runs of `.ci/run` |
 
@@ -105,8 +112,9 @@ Closed:
 - the static drop by layer group on the final layout and the grid currents by layer (`make ir-layers`, `make ir-currents`, `runs/ir_grid.rst`)
 
 Open:
+- the timing models are optimistic at a top level, by up to 18.5 ps on input setup and 7.5 ps on output setup at SS and 2.9 ps on output hold at FF, because their setup and hold values are scalars and their clock-to-output tables depend on load only; `make check-model-top` fails on release 1.3's views (9,854 of 21,600 rows), and the integration notes give the margins that the top level needs until the models carry slew-dependent tables
 - mutants 7, 21 and 25 survive, each listed with its argument in the verification plan (`doc/verification.rst`)
-- the timing-model check's input rows confirm the fit of the models rather than measure them independently, because the values that it compares are the ones that were fitted (integration notes, Timing models)
+- the timing-model check's input rows confirm the fit of the models rather than measure them, because the values that it compares are the ones that were fitted; `make check-model-top` is the independent measure, and it fails (first item)
 
 ## Size against the plan
 
@@ -124,7 +132,7 @@ by less than 6% (`runs/synth_size.rst`). The locked size bar allows 1.5 times
 
 `make views` writes them to `build/flow/views` from the ECO's final database,
 and `make signoff` checks them (`scripts/check_views.sh`,
-`scripts/check_timing_models.sh`). The integration notes
+`scripts/check_timing_models.sh`, `scripts/check_model_top.sh`). The integration notes
 (`doc/integration.rst`) say how the top level places, supplies, clocks, resets
 and tests the block.
 
@@ -154,6 +162,7 @@ command, which the project needs and does not contain.
 | `make gds`, `make views` | the GDS and the hand-off views in `build/flow/views` |
 | `make signoff` | every stage from a clean checkout, `signoff run` in every mode and corner, and the project's own view, timing-model, layout, scan, clock and four-state checks on the final database and netlist |
 | `make congestion` | the congestion picture of the global route |
+| `make check-model-top` | the timing models against flat timing of the netlist and SPEF in a small top level, in every mode at SS and FF (part of `make signoff`) |
 | `make ir-currents` | the largest current in each layer and via layer of the grid, overall and around the profile macro, and the worst supply point, from the sign-off command's IR files (after `make signoff`) |
 | `make ir-layers` | the static drop with each layer group of the grid made near ideal in turn, from the inputs of the sign-off command's IR step (after `make signoff`) |
 | `make cases`, `make lanes`, `make xcheck` | test cases from the reference model, the testbench at `LANES` 3 to 6, and the four-state check on the RTL |
