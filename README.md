@@ -185,7 +185,8 @@ release commit a38cb86, at the lowest CPU priority beside the release run, and i
 44eeffc, at the lowest CPU priority beside the sign-off command of run l3-j,
 and in 29 minutes at commit 50e44b0, at the lowest CPU priority beside the
 release run of l3-k and four timing sessions, with the machine's load at
-about 22 on 15 cores.
+about 22 on 15 cores, and in 11 minutes at commit 7ab1e81 on an otherwise
+idle machine.
 
 The block is flat, so the requirement's flat timing script across a hierarchy
 does not apply, and there is none.
