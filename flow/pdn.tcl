@@ -32,9 +32,10 @@ set m7_offset [expr {fmod($free_middle - $pair_width / 2 - $core_llx + $strap_pe
 add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing $m7_strap_width -pitch $strap_period \
     -offset $m7_offset
 
-# Each rail gets a bump every bump pitch, and M9 one strap per bump column. M8 and M9 carry power alone, so
-# their straps are as wide as the layers allow, and M8 has eight per bump row and rail. With two 1.6 um M8
-# straps, current reached the cells beyond the last bump column along M8 and the rails (run signoff-l3-a).
+# The staggered bump array has a column every half bump pitch, VDD and VSS in turn, and M9 one strap under each
+# column. M8 and M9 carry power alone, so their straps are as wide as the layers allow, and M8 has eight straps
+# of each rail per bump pitch. With two 1.6 um M8 straps, current reached the cells beyond the last bump column
+# along M8 and the rails (run signoff-l3-a).
 # The profile macro draws the most current per area, so a VDD and a VSS strap of M8 run along its upper and
 # lower edges. Stripe offsets give the centre of the first stripe, which is VSS.
 foreach inst [$block getInsts] {

@@ -258,19 +258,37 @@ module afc_mbist (
     end
 
     // STATUS VIEW
-    // The status ports follow one cycle behind, so running never reads high while the pilot port, which closes on
-    // the registered active flag, can still take a beat.
+    // The TAP samples these bits on tck with no synchronizer. Done therefore rises two cycles after passed, the
+    // fail flags and running are final, and at a start it falls two cycles before any of them may change. Running
+    // rises four cycles after the start, once the pilot port is closed and the last loop update has been written.
+    reg [2:0] busy_delay;
+    reg       finished_1;
+    reg       finished_2;
+    reg       done_1;
+
+    wire view_open = ~done & ~done_1;
+
     always @(posedge clk) begin
         if (!rst_n) begin
+            busy_delay <= 3'd0;
+            finished_1 <= 1'b0;
+            finished_2 <= 1'b0;
+            done_1 <= 1'b0;
             running <= 1'b0;
             done <= 1'b0;
             pass <= 1'b0;
             fail <= 10'd0;
         end else begin
-            running <= busy;
-            done <= finished;
-            pass <= passed;
-            fail <= fail_flags;
+            busy_delay <= {busy_delay[1:0], busy};
+            finished_1 <= finished;
+            finished_2 <= finished_1 & finished;
+            done <= finished_2 & finished;
+            done_1 <= done;
+            if (view_open) begin
+                running <= busy & busy_delay[2];
+                pass <= passed;
+                fail <= fail_flags;
+            end
         end
     end
 

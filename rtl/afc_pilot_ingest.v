@@ -74,10 +74,13 @@ wire       partner = pending
                    & (pending_user[3:0] == beat_tag[3:0] - 4'd4)
                    & (pair_timer <= {1'b0, cfg_pair_timeout});
 
-wire       normal = take & ~discard & ~bist_active;
+// Beats that the port accepted before ready fell for BIST are still handled, so a symbol whose tlast got in is
+// counted at its tlast. Only a symbol still open once no beat is in flight is abandoned.
+wire       normal = take & ~discard;
 wire       ends_valid = normal & beat_last & complete;
 wire       ends_invalid = normal & beat_last & ~complete;
-wire       abandon = bist_active & (open | (take & ~discard));
+wire       port_closed = bist_active & ~beat_ready & ~s_tready;
+wire       abandon = port_closed & open;
 
 // NEXT STATE FOR READY
 reg        open_next;
@@ -95,11 +98,7 @@ always @(*) begin
         owned_next[bank_release_id] = 1'b0;
     end
 
-    if (bist_active) begin
-        open_next = 1'b0;
-        discard_next = take ? ~beat_last : (discard | open);
-        owned_next = 2'b00;
-    end else if (take & discard) begin
+    if (take & discard) begin
         discard_next = ~beat_last;
     end else if (take) begin
         open_next = ~beat_last;
@@ -107,6 +106,15 @@ always @(*) begin
         if (ends_valid) begin
             owned_next[beat_bank] = 1'b1;
         end
+    end
+
+    if (abandon) begin
+        open_next = 1'b0;
+        discard_next = 1'b1;
+    end
+
+    if (bist_active) begin
+        owned_next = 2'b00;
     end
 end
 
@@ -157,7 +165,7 @@ always @(posedge clk) begin
     if (!rst_n) begin
         wr_en <= 1'b0;
     end else begin
-        wr_en <= normal & (beat_index < OVERLONG);
+        wr_en <= normal & ~bist_active & (beat_index < OVERLONG);
     end
     wr_bank <= beat_bank;
     wr_addr <= beat_index;
@@ -196,7 +204,7 @@ always @(posedge clk) begin
     if (!rst_n) begin
         sym_valid <= 1'b0;
     end else begin
-        sym_valid <= ends_valid;
+        sym_valid <= ends_valid & ~bist_active;
     end
     sym_bank <= beat_bank;
     sym_slot <= beat_tag[11:4];

@@ -72,16 +72,15 @@ module afc_tap (
 
     // INSTRUCTION REGISTER
 
-    // The instruction and the start bit are cleared on the edge that enters
-    // Test-Logic-Reset, not one edge later, because IDCODE must be selected
-    // while the controller is in that state.
+    // Update-IR and Update-DR latch on the falling edge of tck, as IEEE 1149.1
+    // requires, so that a tck stopped low in the Update state still applies them.
     reg [3:0] instruction;
     reg [3:0] ir_shift;
 
-    always @(posedge tck or negedge trst_n) begin
+    always @(negedge tck or negedge trst_n) begin
         if (!trst_n)
             instruction <= IDCODE;
-        else if (state_next == TEST_LOGIC_RESET)
+        else if (state == TEST_LOGIC_RESET)
             instruction <= IDCODE;
         else if (state == UPDATE_IR)
             instruction <= ir_shift;
@@ -121,10 +120,10 @@ module afc_tap (
 
     // BIST START BIT
 
-    always @(posedge tck or negedge trst_n) begin
+    always @(negedge tck or negedge trst_n) begin
         if (!trst_n)
             bist_start <= 1'b0;
-        else if (state_next == TEST_LOGIC_RESET)
+        else if (state == TEST_LOGIC_RESET)
             bist_start <= 1'b0;
         else if ((state == UPDATE_DR) && (instruction == MBIST_START))
             bist_start <= dr_shift[0];

@@ -514,7 +514,9 @@ module corvallis_afc #(
     );
 
     // FREQUENCY-LOCKED LOOPS
-    wire loop_freeze = bist_active | ~cfg_track_enable;
+    // BIST does not freeze the loops. The fitter raises no update while BIST is active, and an update raised on
+    // the edge that starts BIST belongs to a pair that is already counted, so it must still reach the words.
+    wire loop_freeze = ~cfg_track_enable;
 
     afc_fll u_fll0 (
         .clk          (clk),

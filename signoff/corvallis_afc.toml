@@ -36,33 +36,30 @@ name = "fakeram7_64x28"
 model = ["tb/models/fakeram7_64x28.v"]
 
 # POWER
-# Bumps on a 50 um pitch for each rail, staggered between VDD and VSS, each on an M9 strap of flow/pdn.tcl.
-# A bump's 16 um pad lands on its strap over 12 um, given here as three feed points.
+# One staggered bump array shared by VDD and VSS: rows 43.31 um apart with alternate rows offset by 25 um, so
+# every bump is 50 um from its nearest neighbours whatever their rail. VDD and VSS take alternate rows, each bump
+# on an M9 strap of its own rail (flow/pdn.tcl). A bump's 16 um pad lands on its strap over 12 um, given here as
+# three feed points.
 [power]
 from_ns = "window_start_ns"                 # the workload's full-load window: lanes, fitter, both derotators, ingest
 to_ns = "window_end_ns"
 sources.VDD = [
-    ["M9", 37.16, 14.00], ["M9", 37.16, 20.00], ["M9", 37.16, 26.00], ["M9", 37.16, 64.00], ["M9", 37.16, 70.00], ["M9", 37.16, 76.00],
-    ["M9", 37.16, 114.00], ["M9", 37.16, 120.00], ["M9", 37.16, 126.00], ["M9", 37.16, 164.00], ["M9", 37.16, 170.00], ["M9", 37.16, 176.00],
-    ["M9", 87.16, 14.00], ["M9", 87.16, 20.00], ["M9", 87.16, 26.00], ["M9", 87.16, 64.00], ["M9", 87.16, 70.00], ["M9", 87.16, 76.00],
-    ["M9", 87.16, 114.00], ["M9", 87.16, 120.00], ["M9", 87.16, 126.00], ["M9", 87.16, 164.00], ["M9", 87.16, 170.00], ["M9", 87.16, 176.00],
-    ["M9", 137.16, 14.00], ["M9", 137.16, 20.00], ["M9", 137.16, 26.00], ["M9", 137.16, 64.00], ["M9", 137.16, 70.00], ["M9", 137.16, 76.00],
-    ["M9", 137.16, 114.00], ["M9", 137.16, 120.00], ["M9", 137.16, 126.00], ["M9", 137.16, 164.00], ["M9", 137.16, 170.00], ["M9", 137.16, 176.00],
-    ["M9", 187.16, 14.00], ["M9", 187.16, 20.00], ["M9", 187.16, 26.00], ["M9", 187.16, 64.00], ["M9", 187.16, 70.00], ["M9", 187.16, 76.00],
-    ["M9", 187.16, 114.00], ["M9", 187.16, 120.00], ["M9", 187.16, 126.00], ["M9", 187.16, 164.00], ["M9", 187.16, 170.00], ["M9", 187.16, 176.00],
-    ["M9", 237.16, 14.00], ["M9", 237.16, 20.00], ["M9", 237.16, 26.00], ["M9", 237.16, 64.00], ["M9", 237.16, 70.00], ["M9", 237.16, 76.00],
-    ["M9", 237.16, 114.00], ["M9", 237.16, 120.00], ["M9", 237.16, 126.00], ["M9", 237.16, 164.00], ["M9", 237.16, 170.00], ["M9", 237.16, 176.00],
+    ["M9", 37.16, 3.50], ["M9", 37.16, 9.50], ["M9", 37.16, 15.50], ["M9", 37.16, 90.12], ["M9", 37.16, 96.12], ["M9", 37.16, 102.12],
+    ["M9", 37.16, 176.74], ["M9", 37.16, 182.74], ["M9", 37.16, 188.74], ["M9", 87.16, 3.50], ["M9", 87.16, 9.50], ["M9", 87.16, 15.50],
+    ["M9", 87.16, 90.12], ["M9", 87.16, 96.12], ["M9", 87.16, 102.12], ["M9", 87.16, 176.74], ["M9", 87.16, 182.74], ["M9", 87.16, 188.74],
+    ["M9", 137.16, 3.50], ["M9", 137.16, 9.50], ["M9", 137.16, 15.50], ["M9", 137.16, 90.12], ["M9", 137.16, 96.12], ["M9", 137.16, 102.12],
+    ["M9", 137.16, 176.74], ["M9", 137.16, 182.74], ["M9", 137.16, 188.74], ["M9", 187.16, 3.50], ["M9", 187.16, 9.50], ["M9", 187.16, 15.50],
+    ["M9", 187.16, 90.12], ["M9", 187.16, 96.12], ["M9", 187.16, 102.12], ["M9", 187.16, 176.74], ["M9", 187.16, 182.74], ["M9", 187.16, 188.74],
+    ["M9", 237.16, 3.50], ["M9", 237.16, 9.50], ["M9", 237.16, 15.50], ["M9", 237.16, 90.12], ["M9", 237.16, 96.12], ["M9", 237.16, 102.12],
+    ["M9", 237.16, 176.74], ["M9", 237.16, 182.74], ["M9", 237.16, 188.74],
 ]
 sources.VSS = [
-    ["M9", 12.16, 39.00], ["M9", 12.16, 45.00], ["M9", 12.16, 51.00], ["M9", 12.16, 89.00], ["M9", 12.16, 95.00], ["M9", 12.16, 101.00],
-    ["M9", 12.16, 139.00], ["M9", 12.16, 145.00], ["M9", 12.16, 151.00], ["M9", 62.16, 39.00], ["M9", 62.16, 45.00], ["M9", 62.16, 51.00],
-    ["M9", 62.16, 89.00], ["M9", 62.16, 95.00], ["M9", 62.16, 101.00], ["M9", 62.16, 139.00], ["M9", 62.16, 145.00], ["M9", 62.16, 151.00],
-    ["M9", 112.16, 39.00], ["M9", 112.16, 45.00], ["M9", 112.16, 51.00], ["M9", 112.16, 89.00], ["M9", 112.16, 95.00], ["M9", 112.16, 101.00],
-    ["M9", 112.16, 139.00], ["M9", 112.16, 145.00], ["M9", 112.16, 151.00], ["M9", 162.16, 39.00], ["M9", 162.16, 45.00], ["M9", 162.16, 51.00],
-    ["M9", 162.16, 89.00], ["M9", 162.16, 95.00], ["M9", 162.16, 101.00], ["M9", 162.16, 139.00], ["M9", 162.16, 145.00], ["M9", 162.16, 151.00],
-    ["M9", 212.16, 39.00], ["M9", 212.16, 45.00], ["M9", 212.16, 51.00], ["M9", 212.16, 89.00], ["M9", 212.16, 95.00], ["M9", 212.16, 101.00],
-    ["M9", 212.16, 139.00], ["M9", 212.16, 145.00], ["M9", 212.16, 151.00], ["M9", 262.16, 39.00], ["M9", 262.16, 45.00], ["M9", 262.16, 51.00],
-    ["M9", 262.16, 89.00], ["M9", 262.16, 95.00], ["M9", 262.16, 101.00], ["M9", 262.16, 139.00], ["M9", 262.16, 145.00], ["M9", 262.16, 151.00],
+    ["M9", 12.16, 46.81], ["M9", 12.16, 52.81], ["M9", 12.16, 58.81], ["M9", 12.16, 133.43], ["M9", 12.16, 139.43], ["M9", 12.16, 145.43],
+    ["M9", 62.16, 46.81], ["M9", 62.16, 52.81], ["M9", 62.16, 58.81], ["M9", 62.16, 133.43], ["M9", 62.16, 139.43], ["M9", 62.16, 145.43],
+    ["M9", 112.16, 46.81], ["M9", 112.16, 52.81], ["M9", 112.16, 58.81], ["M9", 112.16, 133.43], ["M9", 112.16, 139.43], ["M9", 112.16, 145.43],
+    ["M9", 162.16, 46.81], ["M9", 162.16, 52.81], ["M9", 162.16, 58.81], ["M9", 162.16, 133.43], ["M9", 162.16, 139.43], ["M9", 162.16, 145.43],
+    ["M9", 212.16, 46.81], ["M9", 212.16, 52.81], ["M9", 212.16, 58.81], ["M9", 212.16, 133.43], ["M9", 212.16, 139.43], ["M9", 212.16, 145.43],
+    ["M9", 262.16, 46.81], ["M9", 262.16, 52.81], ["M9", 262.16, 58.81], ["M9", 262.16, 133.43], ["M9", 262.16, 139.43], ["M9", 262.16, 145.43],
 ]
 
 # SCAN PORT BUDGETS

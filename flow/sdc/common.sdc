@@ -57,12 +57,14 @@ set_output_delay {*}$outside -max 900 $axil_outputs
 set_output_delay {*}$outside -min 0 $axil_outputs
 
 # TCK TAP
+# Under IEEE 1149.1 tms and tdi change on the falling edge of tck and are sampled on the rising edge, and tdo
+# changes on the falling edge for the next device to sample on the rising edge. Each budget therefore counts
+# between opposite edges, which leaves 2 ns inside the block.
 set outside [at_mean_arrival tck]
-set_input_delay {*}$outside -max 8000 [get_ports {tms tdi}]
-set_input_delay {*}$outside -min 0 [get_ports {tms tdi}]
-# tdo and tdo_en are launched on the falling edge, so their budget also counts from that edge and leaves 12 ns inside.
-set_output_delay {*}$outside -clock_fall -max 8000 [get_ports {tdo tdo_en}]
-set_output_delay {*}$outside -clock_fall -min 0 [get_ports {tdo tdo_en}]
+set_input_delay {*}$outside -clock_fall -max 8000 [get_ports {tms tdi}]
+set_input_delay {*}$outside -clock_fall -min 0 [get_ports {tms tdi}]
+set_output_delay {*}$outside -max 8000 [get_ports {tdo tdo_en}]
+set_output_delay {*}$outside -min 0 [get_ports {tdo tdo_en}]
 
 # RESETS
 # Each reset is asserted asynchronously at its port and released through its own synchronizer, so it has no
