@@ -111,8 +111,8 @@ Power
 The block has one supply, VDD and VSS, with its pins on M9. Each pin is a
 vertical strap 2.0 um wide, the widest M9 allows, running the height of the
 core, on a 50 um pitch per rail, with the two rails 25 um apart. The strap
-centres below are those of the grid stage and stay where the bumps of the
-table under Bumps land.
+centres below are those of the grid stage, and each lies under a column of
+the bump array given under Bumps.
 
 .. list-table::
    :header-rows: 1
@@ -149,17 +149,19 @@ hold.
      - bumps
    * - VDD
      - 37.16 + 50 i, i = 0 to 4
-     - 20 + 50 j, j = 0 to 3
-     - 20
+     - 9.50, 96.12, 182.74
+     - 15
    * - VSS
      - 12.16 + 50 i, i = 0 to 5
-     - 45 + 50 j, j = 0 to 2
-     - 18
+     - 52.81, 139.43
+     - 12
 
-The pattern is a 50 um grid per rail, staggered by 25 um in x and in y
-between VDD and VSS. A bump's 16 um pad lands on its strap over 12 um, which
-the analysis models as three feed points at the bump centre and 6 um above
-and below it.
+The pattern is one staggered array shared by both rails. Its rows are
+43.31 um apart and alternate between VDD and VSS, and each row is offset by
+25 um in x from the next, so every bump is 50 um from its nearest neighbours
+whatever their rail. The rows are centred on the die. A bump's 16 um pad
+lands on its strap over 12 um, which the analysis models as three feed points
+at the bump centre and 6 um above and below it.
 
 IR drop
 ~~~~~~~
@@ -282,6 +284,11 @@ the means of sign-off's port skew items (run signoff-l3-k). ``aclk`` arrives 17.
 ``clk`` at SS and 3.2 ps after it at FF. The ECO took one of the ten
 balance buffers out of the ``aclk`` tree, the number that gave the best
 worst margin over the crossing paths of both directions.
+
+The TAP budgets run between opposite edges of ``tck``, as under IEEE 1149.1.
+The constraints time ``tms`` and ``tdi`` from the falling edge and ``tdo``
+and ``tdo_en`` to the rising edge, each with 8 ns outside the block, so the
+top level must launch and capture them on those edges.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -555,9 +562,9 @@ The BIST procedure is as follows:
 
 1. Reset the TAP with ``trst_n`` or five ``tck`` cycles with ``tms`` high.
    ``IDCODE`` is then selected, and its capture can be checked.
-2. Load IR 0100 and shift a 1 into the 1-bit register. Update-DR stores it,
-   and the ``clk`` domain starts BIST on the rise of the stored bit, after a
-   two-flop synchronizer.
+2. Load IR 0100 and shift a 1 into the 1-bit register. Update-DR stores it
+   on the falling edge of ``tck``, and the ``clk`` domain starts BIST on the
+   rise of the stored bit, after a two-flop synchronizer.
 3. Load IR 0101 and capture the 13-bit status until done (bit 0) is set.
    BIST takes at most 50,000 ``clk`` cycles and needs 5,147 on the RTL.
 4. Passed (bit 1) is set when done is set and no fail flag is. Flags 0 to 3

@@ -194,18 +194,23 @@ read from the first beat of a symbol. ``s_axis_pilot_tready`` is low while both
 pilot banks are full, while BIST runs and during reset. A symbol whose
 ``tlast`` comes before or after the 819th beat is invalid: it is counted in
 ``SYMBOL_COUNT`` and dropped. Beats after the 819th are not stored. A symbol
-that is being received when BIST starts is abandoned and counted as dropped.
-After BIST every beat up to and including its ``tlast`` is accepted and
-discarded. A symbol is counted as valid or dropped at its ``tlast``. After ``rst_n``
-the first beat accepted starts a new symbol.
+is counted as valid or dropped at its ``tlast``, or when BIST abandons it.
+``SYMBOL_COUNT`` shows it to reads accepted from the second ``clk`` edge after
+the tlast. After ``rst_n`` the first beat accepted starts a new symbol.
+
+``s_axis_pilot_tready`` falls on the ``clk`` edge after BIST starts. A symbol
+whose ``tlast`` was accepted before then is counted like any other, and BIST
+then clears its data. A symbol that is still being received is abandoned and
+counted as dropped two ``clk`` edges after ``tready`` falls. After BIST every
+beat up to and including its ``tlast`` is accepted and discarded.
 
 Sample input and derotated output
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The sample port accepts a beat at most once every four cycles, which is twice
 the nominal rate. Every accepted beat gives one output beat, in order, with
-none lost or repeated. While ``m_axis_derot_tready`` is high, the output beat
-is transferred exactly 11 edges after the edge that accepted its input beat,
+none lost or repeated. While ``m_axis_derot_tready`` is high and no earlier
+beat is waiting, the output beat is transferred exactly 11 edges after the edge that accepted its input beat,
 against a limit of 12 (figure ``derotator_latency``). When ``m_axis_derot_tready`` is low, the block
 holds the waiting beat and keeps up to four more in its skid buffer.
 ``s_axis_sample_tready`` falls before a beat would be lost, and the stream
@@ -246,7 +251,9 @@ OKAY. Bits not listed read as zero. ``wstrb`` selects the bytes written.
      - RW
      - 0
      - 1
-     - ``TRACK_ENABLE``: when 0, both loops hold their words
+     - ``TRACK_ENABLE``: when 0, both loops hold their words. A change that
+       meets a loop update may hold it or let it through, alike for both
+       loops
    * - 0x008
      - ``ITERATIONS``
      - RW
@@ -350,25 +357,27 @@ OKAY. Bits not listed read as zero. ``wstrb`` selects the bytes written.
      - RO
      - 5:0, 13:8, 16, 17, 18
      - 0
-     - last pair: ``pA``, ``pB``, A valid, B valid, windows overlap
+     - last pair clustered, also one that BIST then drops: ``pA``, ``pB``, A
+       valid, B valid, windows overlap
    * - 0x058
      - ``POWER_A``
      - RO
      - 31:0
      - 0
-     - last pair: window power ``EA``
+     - last pair clustered, also one that BIST then drops: window power ``EA``
    * - 0x05C
      - ``POWER_B``
      - RO
      - 31:0
      - 0
-     - last pair: window power ``EB``
+     - last pair clustered, also one that BIST then drops: window power ``EB``
    * - 0x060
      - ``PHASES``
      - RO
      - 15:0, 31:16
      - 0
-     - last pair: ``phiA`` and ``phiB``, zero for a cluster not estimated
+     - last pair fitted: ``phiA`` and ``phiB``, zero for a cluster not
+       estimated
    * - 0x064
      - ``MBIST_FAIL``
      - RO
@@ -378,8 +387,10 @@ OKAY. Bits not listed read as zero. ``wstrb`` selects the bytes written.
 
 The RW registers are reset by ``axil_rst_n`` only. The RO registers show
 ``clk`` domain state and are reset by ``rst_n`` only. A read returns the value
-at the ``aclk`` edge that accepts it. A read and a write of one register
-accepted on the same edge: the read returns the value from before the write.
+at the ``aclk`` edge that accepts it. A write takes effect on the ``aclk`` edge
+after both its address and its data have been accepted, the edge that raises
+``bvalid``. A read of the register accepted on or before that edge returns the
+value from before the write.
 A register write reaches the ``clk`` domain on the next ``clk`` edge. A change
 of a correlator or fitter setting in the middle of a symbol or a pair takes
 effect in the middle, so it should be made between pairs.
@@ -415,16 +426,21 @@ The ``IDCODE`` holds version 1, part number 0xAFC0 and manufacturer
 identity 0, which the chip integration replaces.
 
 ``MBIST_START`` captures the present request bit. Update-DR stores the bit
-shifted in. The ``clk`` domain starts BIST when it sees the stored bit rise,
+shifted in on the falling edge of ``tck``, as Update-IR does the instruction,
+so ``tck`` may stop low after that edge. The ``clk`` domain starts BIST when it sees the stored bit rise,
 after a two-flop synchronizer. To run BIST again, write 0 and then 1.
 ``trst_n`` clears the bit but does not stop a BIST that has started.
 
 ``MBIST_STATUS`` captures done (bit 0), passed (bit 1), running (bit 2) and
 the ten fail flags (bits 12:3). These bits are stable once done is set.
 
-The BIST status that ``STATUS``, ``MBIST_FAIL`` and ``MBIST_STATUS`` read
-follows the controller by one ``clk`` cycle. Running therefore never reads
-high while ``s_axis_pilot_tready`` can still be high.
+The TAP captures the BIST status on ``tck`` with no synchronizer, so the
+status is ordered for a reader on another clock. Done rises two ``clk``
+cycles after passed, running and the fail flags are final. When a run
+starts, done falls two cycles before any of them changes, and running rises
+on the fourth ``clk`` edge after the start. Running therefore never reads high
+while ``s_axis_pilot_tready`` can still be high or an NCO word can still
+change.
 
 Memory BIST
 -----------
@@ -444,9 +460,11 @@ Memory BIST
      - power profile
 
 BIST takes at most 50,000 ``clk`` cycles from the start request to done
-(figure ``bist_cycles``). While it runs, the pilot port is held off, the
-correlator, clustering and fitter are stopped and both NCO words are frozen.
-After it, the valid bits are clear, the pair in progress is dropped, and
+(figure ``bist_cycles``). A pair whose fit ends on or before the edge that
+starts BIST is counted and updates the loops as usual. A pair still in
+progress is dropped whole, with no ``PAIR_COUNT`` step, phases or loop
+update. While BIST runs, the pilot port is held off, the correlator, clustering and fitter are
+stopped and both NCO words are frozen. After it, the valid bits are clear and
 tracking resumes with the next complete pair. Passed is set when done is set
 and no fail flag is.
 
@@ -480,9 +498,10 @@ outputs fall at once, and no handshake completes while the port is low. The
 logic behind it follows two edges later. After the port rises, the ready and
 valid outputs stay low for four edges of the domain's clock, and the first
 transfer can be accepted on the fifth. A transfer that was in flight when a
-reset began is lost, on both sides of the domain's ports. While ``rst_n`` is
-low, ``aclk`` reads of RO registers return their reset values, and writes of RW
-registers are kept and used once ``rst_n`` ends. While ``axil_rst_n`` is low,
+reset began is lost, on both sides of the domain's ports. From the fourth
+``clk`` edge after ``rst_n`` falls, ``aclk`` reads of RO registers return their
+reset values. Writes of RW registers while ``rst_n`` is low are kept and used
+once ``rst_n`` ends. While ``axil_rst_n`` is low,
 the ``clk`` domain runs with the reset values of the RW registers.
 
 Requests that meet
@@ -505,8 +524,9 @@ Requests that meet
      - ingest write and lane read
      - cannot happen: a bank has one owner
    * - a register
-     - AXI4-Lite read and write on one edge
-     - the read returns the value before the write
+     - AXI4-Lite read and write
+     - a read accepted on or before the edge that raises ``bvalid`` returns
+       the value before the write
    * - macros
      - BIST and functional access
      - BIST owns every macro while it runs; functional requests are held off

@@ -84,14 +84,21 @@ antenna per cycle, so a pass is 819 x 4 = 3,276 cycles.
      - 36,036
      - 26%
 
+The cycles per symbol count the passes alone. Handing over from one symbol
+to the next adds 11, 12, 13 and 14 cycles at ``LANES`` 3 to 6, so
+back-to-back symbols are taken every 72,083, 52,428, 42,601 and 36,050
+cycles.
+
 Lane ``l`` in pass ``p`` computes tap ``p*LANES + l``. At ``LANES`` of 3, 5 and
 6 the last pass has lanes beyond tap 63. Those lanes run, but their results
 write neither the tap store nor the power profile.
 
 The symbol time budget is measured from the first correlator pass of the
 second symbol of a pair to both FLL updates for that pair (figure
-``symbol_cycles``, limit 140,000). Clustering and fitting add about 1,000
-cycles to the passes above.
+``symbol_cycles``, limit 140,000). With the correlator idle, the first pass
+of a symbol starts ``LANES`` + 10 cycles after the edge that accepts its
+``tlast`` (13 at ``LANES`` 3). Clustering and fitting add about 1,000 cycles
+to the passes above.
 
 Delay taps
 ~~~~~~~~~~
@@ -335,12 +342,18 @@ Power profile
 
 BIST
     While BIST runs, the BIST controller owns every macro port through the
-    wrapper's mux. ``s_axis_pilot_tready`` is low, the symbol being received
-    is abandoned, and all correlator, clustering and fitter work is aborted.
-    After BIST, ingest discards beats up to and including the ``tlast`` of the
-    abandoned symbol. Every valid bit and the pending pair are cleared at BIST
-    entry and exit, so no BIST pattern reaches the fitter. Both NCO words are
-    frozen, and the sample stream keeps flowing.
+    wrapper's mux. ``s_axis_pilot_tready`` is low, and all correlator,
+    clustering and fitter work is aborted. Ingest still handles the beats
+    that the port accepted before ``tready`` fell, so a symbol whose ``tlast``
+    got in is counted valid, and abandons a symbol that is still open once no
+    accepted beat is in flight. After BIST, ingest discards beats up to and
+    including the ``tlast`` of the abandoned symbol. Every valid bit and the
+    pending pair are cleared at BIST entry and exit, so no BIST pattern
+    reaches the fitter. BIST does not stop the loops, because the fitter
+    raises no update once BIST is active and an update raised on the edge
+    that starts it belongs to a pair already counted. Both NCO words are
+    therefore final four cycles after the start, and the sample stream keeps
+    flowing.
 
 Fixed one-cycle paths
 ~~~~~~~~~~~~~~~~~~~~~
@@ -383,8 +396,10 @@ file's configuration is read directly by ``clk`` logic, and status flows back
 the same way.
 
 ``tck`` crossings use a two-flop synchronizer for the BIST start request. The
-BIST status that the TAP captures is quasi-static: it only changes while BIST
-runs, and the TAP reads it after ``done`` has been seen.
+BIST status that the TAP captures has no synchronizer. It only changes while
+BIST runs, done rises two ``clk`` cycles after the other status bits are
+final and falls two cycles before they change, and the TAP reads the result
+from a capture that shows done.
 
 Each domain has its own active-low reset. A reset is asserted asynchronously
 at its port and released through a synchronizer in its domain. The
@@ -602,15 +617,18 @@ Signals use M2 to M7. One third of the M7 tracks is reserved for the top
 level's receive-path buses, as vertical routing blockages spread evenly over
 the width and shown in the abstract. The grid has M1 and M2 rails, M5 and M6
 straps, M7 straps, macro grids over the SRAMs' M4 pins, and M8 and M9 straps
-fed from bumps on a 50 um pitch for each rail. M6 and M8 are both horizontal,
-so M7 straps join them. They lie outside the reserved third and take about a
-tenth of M7, which leaves a little over half of M7 to signals.
+fed from one staggered bump array shared by VDD and VSS, with 50 um between
+neighbouring bumps. M6 and M8 are both horizontal, so M7 straps join them.
+They lie outside the reserved third and take about a tenth of M7, which
+leaves a little over half of M7 to signals.
 
 The rows are cut at every macro and its 1.08 um halo before the grid is
 built, so the M1 and M2 rails end at the halo and never run over a macro. M8
 and M9 carry no signals, so their straps are 2.0 um wide, the widest the
-layers allow. M9 has one strap under each bump column of its rail. M8 has
-eight straps per bump row and rail, 1.125 um apart, which is above the 1.0 um
+layers allow. The bump rows are 43.31 um apart and alternate between VDD and
+VSS, and alternate rows are offset by 25 um, so the bump columns are 25 um
+apart and M9 has one strap of the column's rail under each. M8 has eight
+straps per 50 um and rail, 1.125 um apart, which is above the 1.0 um
 spacing of wide metal. The M8 straps are placed so that a VDD and a VSS strap
 run along the upper and lower edges of the profile macro. That macro draws
 about 20 times the current density of the logic band, so it has a grid of its
@@ -652,7 +670,12 @@ Port budgets
    * - TAP
      - ``tck``
      - 8 ns
-     - 12 ns
+     - 2 ns
+
+The TAP budgets count between opposite edges of ``tck``. Under IEEE 1149.1
+``tms`` and ``tdi`` change on the falling edge and are sampled on the rising
+one, and ``tdo`` changes on the falling edge for the next device to sample on
+the rising one, so 2 ns of the 10 ns half period are left inside.
 
 Every port has a register next to its pin with no logic between, apart from
 the reset gate on ready and valid outputs and ``m_axis_derot_tready``, which

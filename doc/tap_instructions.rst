@@ -4,7 +4,8 @@ TAP instruction map
 The ``corvallis_afc`` TAP follows IEEE 1149.1 with a 4-bit instruction
 register and no boundary-scan register. Capture-IR loads 0001. ``trst_n``, or
 five TCK cycles with ``tms`` high, reaches Test-Logic-Reset and selects
-``IDCODE``. ``tdo`` and ``tdo_en`` change on the falling edge of ``tck``.
+``IDCODE``. ``tdo`` and ``tdo_en`` change on the falling edge of ``tck``, and
+Update-IR and Update-DR latch on the falling edge of ``tck`` in their state.
 
 .. list-table::
    :header-rows: 1
@@ -76,8 +77,8 @@ Running BIST
 BIST runs on ``clk`` with ``rst_n`` high and both test controls at 0. The
 stored request bit enters the ``clk`` domain through a two-flop synchronizer,
 and a rise of the synchronized bit starts a run unless one is already in
-progress. A run clears done, passed and the fail flags, sets running, and
-applies March C- with a solid and a checkerboard background. The 256-word
+progress. A run clears done, then passed and the fail flags, sets running,
+and applies March C- with a solid and a checkerboard background. The 256-word
 macros set its length at 2 x 10 x 256 = 5,120 ``clk`` cycles, plus a few
 cycles of synchronizer and read pipeline. Done must be set within 50,000 ``clk``
 cycles of the Update-DR that stores the rise.
@@ -87,13 +88,17 @@ The sequence is as follows:
 1. Reset the TAP with ``trst_n`` low or with five ``tck`` cycles with ``tms``
    high. ``IDCODE`` is selected and the request bit is cleared.
 2. Load IR 0100 (``MBIST_START``), then shift a 1 into its data register.
-   Update-DR stores it, and its rise starts BIST.
+   Update-DR stores it on the falling edge of ``tck``, and its rise starts
+   BIST. ``tck`` may stop low after that edge.
 3. Load IR 0101 (``MBIST_STATUS``) and repeat Capture-DR and Shift-DR until
    done (bit 0) reads 1. Running (bit 2) is 1 while the run is in progress.
 4. Take passed (bit 1) and the fail flags (bits 12 to 3) from the capture
    that shows done. Passed is set when done is set and no fail flag is.
 
-The status bits are stable once done is set. To run BIST again, write 0 and
+Done rises two ``clk`` cycles after the other status bits are final and
+falls two cycles before they change, so a capture that shows done never
+mixes old and new bits. To run BIST again, write 0 and
 then 1 to ``MBIST_START``. A request bit that is already 1 when ``rst_n`` is
-released starts nothing, so it must also be written to 0 and then 1.
+released starts nothing, so it must also be written to 0 and then 1. A rise
+within four ``clk`` cycles after the release may also start nothing.
 ``trst_n`` clears the request bit but does not stop a run that has started.
