@@ -282,7 +282,7 @@ ir-currents:
 SIGNOFF_CONFIG := signoff/corvallis_afc.toml
 SIGNOFF_OUT    := build/signoff
 
-.PHONY: ci function early xcheck model-check cases lanes design-json check-tap-map
+.PHONY: ci function early xcheck model-check cases lanes design-json check-tap-map mbist-order
 
 check-tap-map:
 	python3 scripts/check_tap_map.py doc/tap_instructions.rst rtl/afc_tap.v
@@ -300,6 +300,9 @@ model-check:
 xcheck:
 	scripts/xcheck.sh
 
+mbist-order:
+	scripts/mbist_order.sh
+
 lanes:
 	scripts/lanes.sh
 
@@ -313,7 +316,7 @@ early: $(BUILD)/global_place.odb
 
 # Test command of the project, run by CI on every landing. The sign-off checks and the
 # flow run side by side, 6 and 8 threads on the 15-core machine.
-ci: design-json model-check check-tap-map
+ci: design-json model-check check-tap-map mbist-order
 	$(MAKE) -j3 --output-sync=target xcheck function early SIGNOFF_THREADS=6 GLOBAL_PLACE=flow/global_place_ci.tcl
 
 early: check-constraints check-floorplan check-scan

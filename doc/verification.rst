@@ -514,6 +514,14 @@ any miss.
      - a copy of the RTL whose ``m_axis_derot_tvalid`` register had lost its
        reset (2,000 unknown samples), a synthesized netlist with the
        derotator's reset tied off, and a missing netlist
+   * - ``scripts/mbist_order.sh`` (``make mbist-order``, in ``make ci``)
+     - ``afc_mbist`` alone with the macro models, two BIST runs back to back,
+       fault-free and with a stuck cell in a pilot macro and in the profile
+       macro: passed, running and the fail flags change only at an edge
+       with done 0 after it, after the edge before it and after the two
+       edges before that, and the result matches the fault
+     - the ``afc_mbist`` of commit a21c999, whose done rose and fell on the
+       same edge as the other status bits
    * - ``scripts/lanes.sh``
      - the workload, errors and bist runs at ``LANES`` 3, 4, 5 and 6, each
        against the same model results

@@ -126,7 +126,7 @@ reason = "IEEE 1149.1 TRST clears the TAP's own flops asynchronously; the standa
 scheme = "static"
 from = ["u_mbist.done", "u_mbist.fail", "u_mbist.pass", "u_mbist.running"]
 to = ["u_tap.dr_shift"]
-reason = "BIST status read by the TAP is quasi-static: the flags are final before done is set and stay stable after it, and the TAP reads them after seeing done"
+reason = "BIST status read by the TAP is quasi-static: done rises two clk cycles after passed, running and the fail flags are final and falls two cycles before they change, and the TAP takes the result from a capture that shows done"
 
 # STRUCTURE
 [[allow]]
