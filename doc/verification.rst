@@ -63,13 +63,17 @@ line is ``BENCH PASS``.
      - ``+test=bist_fault``, and a stuck cell for each macro type (see
        BIST against stuck cells)
      - none
+   * - bist_edges
+     - ``+test=bist_edges``
+     - first pair of ``tests/cases/workload``
 
 How the bench works
 -------------------
 
 ``clk`` is generated from ``+period_ns``. ``aclk`` is toggled by the same
 process on every rising edge of ``clk``, so its rising edges coincide with
-every other ``clk`` rising edge. ``tck`` runs at 20 ns with its own phase.
+every other ``clk`` rising edge. ``tck`` runs at 20 ns with its own phase,
+and a test can stop it low and restart it at a chosen time.
 Bench processes drive one picosecond after an edge and read the design's
 outputs from copies taken just before the edge. Verilator lets a nonblocking
 write from a resumed process reach the design on the same edge, so we never
@@ -168,6 +172,46 @@ read 0x220. Both cells are stuck at 1 in a bit of the word's own parity (an
 even bit of an even word, an odd bit of an odd word). A March with the
 background polarity held at 1 writes only ones to such a cell, so it would
 pass them.
+
+BIST at the edges of a transfer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bist_edges run starts BIST on chosen ``clk`` edges from the ports alone.
+The bench stops ``tck`` low in Exit1-DR with a 1 shifted into
+``MBIST_START``, then restarts it so that the falling edge in Update-DR comes
+half a ``clk`` period after a chosen edge. Every trial begins with ``rst_n``,
+so its traffic meets the same edges as in the other trials. The run writes
+``CONTROL`` 1, ``LOOP_GAIN`` 0x606 and ``PAIR_TIMEOUT`` 0xFFFFF and sends no
+samples.
+
+A first trial with ``tck`` running finds the start from the fall of
+``s_axis_pilot_tready``, which comes one edge after it. BIST starts on the
+third ``clk`` edge after the falling ``tck`` edge. The run then checks three
+cases:
+
+- ``tck`` stopped low after its falling edge in Update-DR. BIST must start
+  on the same edge as with ``tck`` running, and ``STATUS`` must read running
+  and then done and passed before ``tck`` restarts.
+- A loop update. The two symbols of the workload case's first pair are sent
+  back to back. A trial without BIST reads ``PAIR_COUNT`` every four edges,
+  which places the fit's last edge within four edges (144,270 to 144,273
+  edges after the second ``tlast`` at ``LANES`` 3). The sweep starts BIST one
+  edge before that window and moves it one edge per trial, up to three edges
+  after the first trial that keeps the pair. A trial must show the pair whole, with
+  ``PAIR_COUNT``, ``PHASES``, ``FREQ0``, ``FREQ1`` and the loop bits of
+  ``STATUS`` equal to the trial without BIST, or show none of it. In both
+  cases ``WINDOWS`` must show the pair. The run prints which trials kept the
+  pair. At ``LANES`` 3 it takes seven trials, and the pair is kept from a
+  start on edge 144,272, the fit's last edge.
+- A ``tlast``. An 819-beat symbol is offered on every edge. Its ``tlast`` is
+  taken on the last edge with ``tready`` high, and in a second trial one edge
+  earlier, and both times ``SYMBOL_COUNT`` must count it as valid. In a third
+  trial ``tready`` falls seven beats before the ``tlast``. The symbol must be
+  counted as dropped once, its last seven beats must be taken after BIST, and
+  the next symbol must be counted as valid.
+
+A fault in these cases is printed at once and fails the run at its end, so
+that one run shows all of them.
 
 Derotator check
 ~~~~~~~~~~~~~~~
@@ -292,6 +336,13 @@ Coverage
      - backpressure
      - random and long stalls, stalls from each phase of the 4-cycle input
        spacing, input held off during a long stall, output held stable
+   * - BIST started by an Update-DR with ``tck`` stopped, against a loop
+       update and against a ``tlast``
+     - bist_edges
+     - BIST starts and passes with ``tck`` stopped low in Update-DR, a pair
+       is kept or dropped whole for a start on each edge around its fit, a
+       ``tlast`` taken before ``tready`` falls is counted as valid, one held
+       off is dropped once
    * - BIST mid-symbol discards the rest of the symbol
      - bist
      - remaining beats accepted, later pairs match
@@ -432,6 +483,37 @@ behind, so running never reads high before the pilot port has closed. The
 interface specification says so. All nine runs then pass
 (``signoff run --only lock,design,bench``, 14 of 14 items).
 
+Findings from bist_edges
+------------------------
+
+The bist_edges run fails on the RTL of release 1.3 with seven faults, one or
+more in each case::
+
+    bist_edges: no BIST start 11000 clk cycles after the Update-DR falling edge with tck stopped low (s_axis_pilot_tready high, STATUS 0x00)
+    bist_edges: BIST started 144272 edges after the second tlast: PAIR_COUNT 1, PHASES 0xd3af2c57, FREQ0 0x00000000, FREQ1 0x00000000, loops updated 00, WINDOWS 0x32618; the fitted pair gives PAIR_COUNT 1, PHASES 0xd3af2c57, FREQ0 0x0000052e, FREQ1 0xfffffad2, loops updated 11, WINDOWS 0x32618
+    bist_edges: tlast taken on the edge where tready fell for BIST: SYMBOL_COUNT 0x00010000, expected 0x00000001
+
+The TAP loaded the instruction and the start bit on the rising edge that
+leaves Update-IR and Update-DR, so a ``tck`` stopped low in Update-DR started
+nothing. With ``tck`` running, BIST started on the 13th ``clk`` edge after the
+falling edge. Both now load on the falling edge, as IEEE 1149.1 requires.
+
+BIST froze both loops while it was active. The fitter counts a pair and
+writes its phases on the edge that raises the loop update, and the loop takes
+three more edges to write its word. A start on that edge or on any of the
+three after it left the pair counted and split from its loop update, which
+the trials with the start 144,272 to 144,275 edges after the second ``tlast``
+show. BIST no longer freezes the
+loops, because the fitter raises no update once BIST is active.
+
+Ingest abandoned every symbol that was open when BIST became active, also
+one whose ``tlast`` was still in its port register, so a ``tlast`` taken on
+either of the last two edges with ``tready`` high was counted as dropped. Ingest
+now handles every beat that the port took and abandons a symbol only once no
+such beat is left.
+
+The same run passes on the repaired RTL.
+
 Not checked
 -----------
 
@@ -448,6 +530,11 @@ Not checked
   signoff-l3-e along with the others, but the lines that each adds were not
   looked at. Both runs pass in that run's gate-level runs on the synthesized
   and the final netlist, from three random starts and from all ones.
+- The edge of Update-IR. After the falling edge in Update-IR nothing at the
+  ports depends on the instruction before the next rising edge, on which the
+  RTL of release 1.3 loaded it too, so the two cannot be told apart from the
+  ports. bist_edges checks the edge of Update-DR only.
+- bist_edges on the synthesized and the final netlist.
 
 Mutants
 -------
@@ -492,7 +579,11 @@ the lane is idle, which the next start clears, and bit 13 of the drop counter,
 which needs 8,192 dropped symbols.
 
 The eleven bench runs took 21.0 s of simulation together in run
-signoff-l3-k, within the 40 s that the sign-off command asks for.
+signoff-l3-k, within the 40 s that the sign-off command asks for. With
+bist_edges, the twelve runs took 26.5 s on the repaired RTL in the sign-off
+command's bench check (``--only design,bench``), and bist_edges took 4.8 s of
+that. On a machine busy with other jobs the twelve took 28 to 32 s, and
+bist_edges 5.3 to 7.6 s.
 
 Own checks
 ----------
@@ -516,7 +607,7 @@ any miss.
        derotator's reset tied off, and a missing netlist
    * - ``scripts/lanes.sh``
      - the workload, errors and bist runs at ``LANES`` 3, 4, 5 and 6, each
-       against the same model results
+       against the same model results, and bist_edges at the same four values
      - a copy of the RTL without the mask on taps beyond 63, at ``LANES`` 5
        (``FREQ0`` off in the bist run)
    * - ``flow/check_constraints.tcl``
@@ -541,6 +632,11 @@ any miss.
      - a copy of the RTL that never discards after BIST (``SYMBOL_COUNT``
        0x00030000), and the RTL before the status change (see Finding from
        bist_traffic)
+   * - bist_edges
+     - BIST start with ``tck`` stopped in Update-DR, pairs kept or dropped
+       whole around the fit's last edge, ``SYMBOL_COUNT`` at a ``tlast`` next
+       to the start
+     - the RTL of release 1.3 (see Findings from bist_edges)
    * - bist_fault (``tb/``, stuck-cell plusargs of ``tb/models``)
      - ``STATUS``, ``MBIST_STATUS`` and ``MBIST_FAIL`` after BIST against one
        stuck cell in each macro type

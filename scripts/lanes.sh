@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 test -f "$cells" || { echo "LANES FAIL missing $cells"; exit 1; }
 root=build/lanes
-runs="workload errors bist"
+runs="workload errors bist bist_edges"
 
 build_one() {
     lanes=$1

@@ -201,3 +201,50 @@ task automatic tap_scan_dr_paused(input logic [63:0] data_in, input int length, 
     end
     tap_step(1'b0, 1'b0, out);
 endtask
+
+// STOPPED TCK
+
+localparam real TCK_HALF_NS = 10.0;
+
+// Shifts a 1 in from Run-Test/Idle and stops tck low in Exit1-DR, ready to enter Update-DR.
+task automatic tap_park_shifted();
+    logic out;
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b1, 1'b1, out);
+    tck_hold = 1'b1;
+    @(negedge tck);
+    tms = 1'b1;
+endtask
+
+task automatic tap_park_start();
+    logic captured;
+    tap_write_mbist_start(1'b0, captured);
+    tap_park_shifted();
+endtask
+
+// Restarts tck from the parked Exit1-DR and places the falling edge in Update-DR half a clk
+// period after edge at_cycle, midway between the edges that sample the stored bit. With stop
+// set, tck stays low in Update-DR after that edge.
+task automatic tap_update_after(input longint at_cycle, input bit stop);
+    longint lead;
+    lead = longint'($floor((TCK_HALF_NS - period_ns / 2.0) / period_ns)) + 1;
+    if (cycle >= at_cycle - lead)
+        fail($sformatf("Update-DR planned after clk edge %0d, already at edge %0d", at_cycle, cycle));
+    do
+        @(posedge clk);
+    while (cycle < at_cycle - lead);
+    #(lead * period_ns + period_ns / 2.0 - TCK_HALF_NS);
+    tck_hold = 1'b0;
+    #1.0;
+    tck_hold = stop;
+    @(negedge tck);
+    tms = 1'b0;
+endtask
+
+task automatic tap_restart();
+    tms = 1'b0;
+    tck_hold = 1'b0;
+    @(posedge tck);
+endtask

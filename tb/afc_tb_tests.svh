@@ -834,3 +834,409 @@ task automatic test_bist_fault();
     derot_process(1'b1);
     print_figures();
 endtask
+
+// BIST STARTS AT THE EDGES OF A TRANSFER
+
+longint ready_fall_cycle = -1;   // last edge with s_axis_pilot_tready high before a fall
+logic ready_before = 1'b0;
+
+always @(posedge clk) begin
+    if (ready_before && !s_pilot_tready)
+        ready_fall_cycle = cycle - 1;
+    ready_before = s_pilot_tready;
+end
+
+// A fault found here is printed at once and fails the run at its end, so that a run on a
+// faulty RTL reports every part.
+int edge_faults = 0;
+string edge_first_fault = "";
+
+task automatic edge_fault(input string what);
+    $display("bist_edges: %s", what);
+    if (edge_faults == 0)
+        edge_first_fault = what;
+    edge_faults++;
+endtask
+
+// TRIALS
+
+// Every trial starts from an rst_n released at the same aclk phase, so its traffic meets the same edges.
+task automatic edge_core_reset();
+    align_to_clk(1'b1, period_ns * 0.5);
+    rst_n = 1'b0;
+    wait_cycles(4);
+    #(period_ns * 0.5);
+    rst_n = 1'b1;
+    wait_cycles(8);
+endtask
+
+task automatic edge_trial_start();
+    tap_park_start();
+    edge_core_reset();
+    pilot_restart();
+endtask
+
+task automatic wait_ready_fall(input longint limit, output longint fall_cycle);
+    longint started;
+    started = cycle;
+    while (ready_fall_cycle < 0 && cycle - started < limit)
+        clk_tick();
+    fall_cycle = ready_fall_cycle;
+endtask
+
+task automatic wait_bist_done(input longint update_cycle, input string what);
+    logic [31:0] status;
+    do begin
+        axil_read(REG_STATUS, status);
+        if (cycle - update_cycle > 50000)
+            fail($sformatf("%s: BIST not done 50000 clk cycles after the update, STATUS 0x%02h", what,
+                           status[4:0]));
+    end while (!status[1]);
+    if (status[2:0] !== 3'b110)
+        fail($sformatf("%s: STATUS 0x%02h when BIST was done, expected done and passed", what, status[4:0]));
+endtask
+
+task automatic send_case_symbol(inout int line, output longint last_cycle);
+    logic [143:0] word;
+    bit last;
+    last = 1'b0;
+    while (!last) begin
+        word = case_stim[line];
+        line++;
+        if (word[143:140] == 4'd15)
+            fail("stim.hex ended inside a symbol");
+        if (word[143:141] != 3'd0)
+            continue;
+        pilot_tdata <= word[127:0];
+        pilot_tuser <= word[139:128];
+        pilot_tlast <= word[140];
+        pilot_tvalid <= 1'b1;
+        do
+            clk_tick();
+        while (!s_pilot_tready);
+        last_cycle = cycle;
+        last = word[140];
+    end
+    pilot_tvalid <= 1'b0;
+    pilot_tlast <= 1'b0;
+endtask
+
+// START DELAY
+
+// Counted from the edge before the Update-DR falling edge to the BIST start, one edge before tready falls.
+task automatic measure_start_delay(output int delay);
+    longint update_cycle;
+    longint fall_cycle;
+    edge_trial_start();
+    update_cycle = cycle + 40;
+    tap_update_after(update_cycle, 1'b0);
+    if (!s_pilot_tready)
+        fail("s_axis_pilot_tready low before the BIST start");
+    ready_fall_cycle = -1;
+    wait_ready_fall(2000, fall_cycle);
+    if (fall_cycle < 0)
+        fail("s_axis_pilot_tready still high 2000 clk cycles after the Update-DR that stores 1 in MBIST_START");
+    delay = int'(fall_cycle - 1 - update_cycle);
+    $display("BIST starts on clk edge %0d after the Update-DR falling edge, tready falls on the next", delay);
+endtask
+
+// UPDATE WITH TCK STOPPED
+
+task automatic check_stopped_update(input int delay);
+    logic [63:0] data;
+    logic [31:0] status;
+    longint update_cycle;
+    longint fall_cycle;
+
+    edge_core_reset();
+    tap_instruction(IR_MBIST_START);
+    tap_scan_dr(64'h0, 1, data);
+    tap_park_shifted();
+    update_cycle = cycle + 40;
+    tap_update_after(update_cycle, 1'b1);
+    if (!s_pilot_tready)
+        fail("s_axis_pilot_tready low before the BIST start");
+    ready_fall_cycle = -1;
+    wait_ready_fall(11000, fall_cycle);
+
+    if (fall_cycle < 0) begin
+        axil_read(REG_STATUS, status);
+        edge_fault($sformatf("no BIST start 11000 clk cycles after the Update-DR falling edge with tck stopped low (s_axis_pilot_tready high, STATUS 0x%02h)",
+                             status[4:0]));
+        tap_restart();
+        ready_fall_cycle = -1;
+        wait_ready_fall(2000, fall_cycle);
+        if (fall_cycle < 0)
+            fail("no BIST start after tck restarted in Update-DR");
+        $display("BIST started once tck rose again");
+        wait_bist_done(update_cycle, "tck restarted in Update-DR");
+        return;
+    end
+
+    if (fall_cycle - 1 - update_cycle != delay)
+        edge_fault($sformatf("with tck stopped, BIST started on edge %0d after the Update-DR falling edge, with tck running on %0d",
+                             fall_cycle - 1 - update_cycle, delay));
+    wait_cycles(8);
+    axil_read(REG_STATUS, status);
+    if (status[2:0] !== 3'b001)
+        edge_fault($sformatf("STATUS 0x%02h just after BIST started with tck stopped, expected running", status[4:0]));
+    wait_bist_done(update_cycle, "tck stopped in Update-DR");
+    wait_cycles(8);
+    if (!s_pilot_tready)
+        edge_fault("s_axis_pilot_tready still low after BIST with tck stopped");
+    if (tck !== 1'b0 || tap_state != TAP_UPDATE_DR)
+        fail("tck did not stay stopped in Update-DR");
+    $display("BIST started and passed with tck stopped low in Update-DR");
+    tap_restart();
+endtask
+
+// BIST AGAINST A LOOP UPDATE
+
+localparam int PAIR_DROPPED = 0;
+localparam int PAIR_FITTED = 1;
+localparam int PAIR_SPLIT = 2;
+
+typedef logic [31:0] pair_state_t [6];
+
+task automatic read_pair_state(output pair_state_t state);
+    axil_read(REG_PAIR_COUNT, state[0]);
+    axil_read(REG_PHASES, state[1]);
+    axil_read(REG_FREQ0, state[2]);
+    axil_read(REG_FREQ1, state[3]);
+    axil_read(REG_STATUS, state[4]);
+    state[4] &= 32'h18;
+    axil_read(REG_WINDOWS, state[5]);
+endtask
+
+function automatic bit same_state(input pair_state_t left, input pair_state_t right);
+    foreach (left[i])
+        if (left[i] !== right[i])
+            return 1'b0;
+    return 1'b1;
+endfunction
+
+function automatic string pair_text(input pair_state_t state);
+    return $sformatf("PAIR_COUNT %0d, PHASES 0x%08h, FREQ0 0x%08h, FREQ1 0x%08h, loops updated %b, WINDOWS 0x%05h",
+                     state[0], state[1], state[2], state[3], state[4][4:3], state[5]);
+endfunction
+
+// PAIR_COUNT is read back to back to bracket the fit's last edge.
+task automatic reference_pair(output pair_state_t state, output longint old_read, output longint new_read);
+    logic [31:0] count;
+    logic captured;
+    longint tlast_cycle;
+    longint at_cycle;
+    int line;
+
+    tap_write_mbist_start(1'b0, captured);
+    edge_core_reset();
+    pilot_restart();
+    line = 0;
+    send_case_symbol(line, tlast_cycle);
+    send_case_symbol(line, tlast_cycle);
+    old_read = -1;
+    axil_lock();
+    do begin
+        axil_read_raw(REG_PAIR_COUNT, count, at_cycle);
+        if (count == 32'h0)
+            old_read = at_cycle - tlast_cycle;
+        if (cycle - tlast_cycle > 400000)
+            fail("reference pair not fitted");
+    end while (count == 32'h0);
+    axil_unlock();
+    new_read = at_cycle - tlast_cycle;
+    wait_cycles(16);
+    read_pair_state(state);
+    $display("reference pair: PAIR_COUNT read 0 at %0d and 1 at %0d edges after the second tlast; %s", old_read,
+             new_read, pair_text(state));
+    if (state[0] !== 32'h1 || state[1] == 32'h0 || state[2] == 32'h0 || state[3] == 32'h0 || state[4] !== 32'h18
+            || state[5][17:16] !== 2'b11)
+        fail($sformatf("reference pair not fitted with two valid clusters and both words moved: %s",
+                       pair_text(state)));
+endtask
+
+task automatic loop_trial(input longint offset, input int delay, input pair_state_t reference,
+                          input longint new_read, output int outcome);
+    pair_state_t state;
+    pair_state_t none;
+    string result;
+    longint tlast_cycle;
+    longint start_cycle;
+    longint fall_cycle;
+    int line;
+
+    edge_trial_start();
+    line = 0;
+    send_case_symbol(line, tlast_cycle);
+    send_case_symbol(line, tlast_cycle);
+    start_cycle = tlast_cycle + offset;
+    tap_update_after(start_cycle - delay, 1'b0);
+    if (!s_pilot_tready)
+        fail($sformatf("BIST at %0d: s_axis_pilot_tready low before the start", offset));
+    ready_fall_cycle = -1;
+    wait_ready_fall(2000, fall_cycle);
+    if (fall_cycle - 1 != start_cycle)
+        fail($sformatf("BIST at %0d: tready fell on edge %0d, planned %0d", offset, fall_cycle, start_cycle + 1));
+    while (cycle < start_cycle + 16 || cycle < tlast_cycle + new_read + 16)
+        clk_tick();
+    read_pair_state(state);
+
+    none = '{32'h0, 32'h0, 32'h0, 32'h0, 32'h0, reference[5]};
+    if (same_state(state, reference)) begin
+        outcome = PAIR_FITTED;
+        result = "fitted";
+    end else if (same_state(state, none)) begin
+        outcome = PAIR_DROPPED;
+        result = "dropped";
+    end else begin
+        outcome = PAIR_SPLIT;
+        result = "split";
+        edge_fault($sformatf("BIST started %0d edges after the second tlast: %s; the fitted pair gives %s",
+                             offset, pair_text(state), pair_text(reference)));
+    end
+    $display("BIST started %0d edges after the second tlast: pair %s", offset, result);
+endtask
+
+// The sweep runs from the edge before the earliest fit that the reads allow up to three edges
+// after the first trial that keeps the pair.
+task automatic check_loop_update(input int delay);
+    pair_state_t reference;
+    longint old_read;
+    longint new_read;
+    longint offset;
+    longint lowest;
+    longint first_kept;
+    int outcome;
+    int trials;
+
+    reference_pair(reference, old_read, new_read);
+
+    lowest = old_read - 1;
+    loop_trial(lowest, delay, reference, new_read, outcome);
+    trials = 1;
+    while (outcome != PAIR_DROPPED) begin
+        if (lowest < old_read - 4)
+            fail($sformatf("pair still kept with BIST started %0d edges after the second tlast", lowest));
+        lowest--;
+        loop_trial(lowest, delay, reference, new_read, outcome);
+        trials++;
+    end
+
+    first_kept = (lowest < old_read - 1) ? lowest + 1 : -1;
+    offset = (lowest < old_read - 1) ? old_read : lowest + 1;
+    while (first_kept < 0 || offset <= first_kept + 3) begin
+        if (first_kept < 0 && offset > new_read + 3) begin
+            edge_fault($sformatf("pair dropped with BIST started up to %0d edges after the second tlast", offset - 1));
+            break;
+        end
+        loop_trial(offset, delay, reference, new_read, outcome);
+        trials++;
+        if (outcome != PAIR_DROPPED && first_kept < 0)
+            first_kept = offset;
+        else if (outcome == PAIR_DROPPED && first_kept >= 0)
+            edge_fault($sformatf("pair dropped with BIST started %0d edges after the second tlast, kept at %0d",
+                                 offset, first_kept));
+        offset++;
+    end
+
+    if (first_kept >= 0 && (first_kept < old_read || first_kept > new_read))
+        edge_fault($sformatf("pair kept from a BIST start %0d edges after the second tlast, outside the PAIR_COUNT reads (%0d, %0d)",
+                             first_kept, old_read, new_read));
+    $display("%0d trials: pair dropped with BIST started up to %0d edges after the second tlast, kept from %0d on",
+             trials, first_kept - 1, first_kept);
+endtask
+
+// BIST AGAINST A TLAST
+
+// The symbol's beats are offered on every edge, and BIST is placed so that tready falls on the
+// edge planned for the tlast plus fall_offset. From offset 0 on the tlast gets in, and below 0
+// that many beats are held off until BIST ends.
+task automatic tlast_trial(input int fall_offset, input int delay);
+    logic [31:0] count;
+    string when;
+    longint first_cycle;
+    longint planned_last;
+    longint last_cycle;
+    longint fall_cycle;
+    int kept;
+    int line;
+
+    edge_trial_start();
+    first_cycle = cycle + 1;
+    planned_last = first_cycle + SYMBOL_BEATS - 1;
+    line = 0;
+    fork
+        send_case_symbol(line, last_cycle);
+        begin
+            tap_update_after(planned_last + fall_offset - 1 - delay, 1'b0);
+            ready_fall_cycle = -1;
+            wait_ready_fall(2000, fall_cycle);
+            if (fall_cycle != planned_last + fall_offset)
+                fail($sformatf("tready fell on edge %0d, planned %0d", fall_cycle, planned_last + fall_offset));
+            wait_cycles(16);
+            axil_read(REG_SYMBOL_COUNT, count);
+            if (fall_offset < 0)
+                wait_bist_done(fall_cycle, "tlast held off");
+        end
+    join
+
+    if (fall_offset >= 0) begin
+        if (last_cycle != planned_last)
+            fail($sformatf("tlast taken on edge %0d, planned %0d", last_cycle, planned_last));
+        if (fall_offset == 0)
+            when = "on the edge where tready fell for BIST";
+        else
+            when = $sformatf("%0d edge(s) before the edge where tready fell for BIST", fall_offset);
+        if (count !== 32'h0000_0001)
+            edge_fault($sformatf("tlast taken %s: SYMBOL_COUNT 0x%08h, expected 0x00000001", when, count));
+        $display("tlast taken %s: SYMBOL_COUNT 0x%08h", when, count);
+        return;
+    end
+
+    if (count !== 32'h0001_0000)
+        edge_fault($sformatf("symbol abandoned %0d beats before its tlast: SYMBOL_COUNT 0x%08h, expected 0x00010000",
+                             -fall_offset, count));
+    kept = 0;
+    foreach (pilot_accept_cycles[i])
+        if (pilot_accept_cycles[i] > fall_cycle)
+            kept++;
+    if (kept != -fall_offset)
+        edge_fault($sformatf("%0d beats of the abandoned symbol taken after BIST, expected %0d", kept, -fall_offset));
+    wait_cycles(16);
+    axil_read(REG_SYMBOL_COUNT, count);
+    if (count !== 32'h0001_0000)
+        edge_fault($sformatf("rest of the abandoned symbol taken: SYMBOL_COUNT 0x%08h, expected 0x00010000", count));
+    line = 0;
+    send_case_symbol(line, last_cycle);
+    wait_cycles(16);
+    axil_read(REG_SYMBOL_COUNT, count);
+    if (count !== 32'h0001_0001)
+        edge_fault($sformatf("symbol after the abandoned one: SYMBOL_COUNT 0x%08h, expected 0x00010001", count));
+    $display("tlast held off by BIST: symbol dropped once, its last %0d beats taken and discarded after BIST", kept);
+endtask
+
+task automatic test_bist_edges();
+    int delay;
+
+    load_case("workload");
+    reset_all();
+    derot_restart();
+    pilot_restart();
+    poll_restart();
+    expect_total = 0;
+    sample_mode = 0;
+    axil_write(REG_CONTROL, 32'h1);
+    axil_write(REG_LOOP_GAIN, 32'h606);
+    axil_write(REG_PAIR_TIMEOUT, 32'hF_FFFF);
+    pair_timeout = 32'hF_FFFF;
+
+    measure_start_delay(delay);
+    check_stopped_update(delay);
+    check_loop_update(delay);
+    tlast_trial(0, delay);
+    tlast_trial(1, delay);
+    tlast_trial(-7, delay);
+
+    if (edge_faults > 0)
+        fail($sformatf("%0d bist_edges check(s) failed, first: %s", edge_faults, edge_first_fault));
+endtask

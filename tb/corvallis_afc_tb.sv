@@ -31,6 +31,10 @@ initial begin : clock_source
     end
 end
 
+// A test stops tck low by setting tck_hold before a falling edge. Clearing it once the low half
+// has passed gives a rising edge at once, so the test can place the edges after it.
+bit tck_hold = 1'b0;
+
 initial begin : tap_clock
     #3.7;
     forever begin
@@ -38,6 +42,7 @@ initial begin : tap_clock
         #10.0;
         tck = 1'b0;
         #10.0;
+        wait (!tck_hold);
     end
 end
 
@@ -297,6 +302,7 @@ initial begin : main
         "tap": test_tap();
         "bist_traffic": test_bist_traffic();
         "bist_fault": test_bist_fault();
+        "bist_edges": test_bist_edges();
         default: fail($sformatf("unknown test %s", test));
     endcase
 

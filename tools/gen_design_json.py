@@ -39,6 +39,7 @@ design = {
             "+test=tap",
             "+test=small_taps",
             "+test=bist_fault +fakeram_256x128_fault=g_macro[5]:150:42:1 +fakeram7_64x28_fault=power_profile:43:17:1",
+            "+test=bist_edges",
         ],
     },
     "spec": "doc/spec.rst",
