@@ -26,7 +26,7 @@ pdn: $(BUILD)/pdn.odb
 place: $(BUILD)/detail_place.odb reports
 cts: $(BUILD)/clock_schedule.odb
 route: $(BUILD)/detail_route.odb
-eco: $(BUILD)/eco.odb
+eco: $(BUILD)/eco_vt.odb
 final: $(BUILD)/final.odb
 
 # CONTENT STAMPS
@@ -66,6 +66,7 @@ $(STAMPS)/detail_route.hash: HASH_INPUTS = flow/detail_route.tcl $(FLOW_COMMON)
 $(STAMPS)/detail_route.hash: HASH_EXTRA = $(ROUTE_ITERATIONS)
 $(STAMPS)/eco_repair.hash: HASH_INPUTS = flow/eco.tcl flow/eco_extract.tcl $(FLOW_COMMON)
 $(STAMPS)/eco_route.hash: HASH_INPUTS = flow/eco_route.tcl $(FLOW_COMMON)
+$(STAMPS)/eco_vt.hash: HASH_INPUTS = flow/eco_vt.tcl flow/eco_vt_extract.tcl $(FLOW_COMMON)
 
 $(BUILD)/floorplan.odb: $(BUILD)/synth.v $(STAMPS)/floorplan.hash
 $(BUILD)/pdn.odb: $(BUILD)/floorplan.odb $(STAMPS)/pdn.hash
@@ -80,6 +81,7 @@ $(BUILD)/global_route.odb: $(BUILD)/clock_schedule.odb $(STAMPS)/global_route.ha
 $(BUILD)/detail_route.odb: $(BUILD)/global_route.odb $(STAMPS)/detail_route.hash
 $(BUILD)/eco_repair.odb: $(BUILD)/detail_route.odb $(STAMPS)/eco_repair.hash
 $(BUILD)/eco.odb: $(BUILD)/eco_repair.odb $(STAMPS)/eco_route.hash
+$(BUILD)/eco_vt.odb: $(BUILD)/eco.odb $(STAMPS)/eco_vt.hash
 
 # Detailed routing took 44 GB of the 48 GB machine at 8 threads, so it runs alone. The count stays pinned,
 # so runs repeat exactly.
@@ -113,7 +115,7 @@ $(BUILD)/%.odb:
 $(STAMPS)/finish.hash: HASH_INPUTS = flow/finish.tcl $(FLOW_COMMON)
 
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final_SS.spef $(BUILD)/final_FF.spef &: \
-        $(BUILD)/eco.odb $(STAMPS)/finish.hash
+        $(BUILD)/eco_vt.odb $(STAMPS)/finish.hash
 	@mkdir -p $(BUILD)/logs
 	$(OPENROAD) flow/finish.tcl > $(BUILD)/logs/finish.log 2>&1 || { tail -20 $(BUILD)/logs/finish.log; exit 1; }
 	@grep -h "^Final:" $(BUILD)/logs/finish.log

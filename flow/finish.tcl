@@ -1,7 +1,7 @@
 set analysis_corners {SS FF}
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $build/eco.odb
+read_db $build/eco_vt.odb
 
 # FILL
 set fill_masters {}
