@@ -98,11 +98,11 @@ of the plan added the cases S1 to S6.
      - The macros' clock pins are taken off the register tree after clock
        tree synthesis and clocked about 60 ps early at the fast corner.
      - own hold-buffer area script after routing; hold at the fast corner in
-       every mode. Run signoff-l3-k: lead 42.8 to 55.6 ps at the pilot
-       macros at FF (66.6 ps tap store, 70.4 ps profile macro), worst macro
-       input hold slack 31.3 ps on the extracted wires before the ECO's
-       repair, worst hold slack +6.9 ps at FF in every mode on a register
-       path, hold buffers 0.83% of cell area (``make check-layout``).
+       every mode. Run signoff-l3-l: lead 45.4 to 58.2 ps at the pilot
+       macros at FF (68.7 ps tap store, 68.4 ps profile macro), worst macro
+       input hold slack 40.8 ps on the extracted wires before the ECO's
+       repair, worst hold slack +6.3 ps at FF in every mode on a register
+       path, hold buffers 0.88% of cell area (``make check-layout``).
    * - R10
      - M6 and M8 are both horizontal, so the grid needs M7 straps. They take
        tracks that the plan had given to signals, which leaves about 55% of

@@ -5,7 +5,7 @@ Corvallis-AFC integration notes
 is delivered as an abstract, timing models per mode and corner, a gate-level
 netlist with its SPEF, the constraints of the four modes, a scan chain
 definition and the TAP instruction map. Figures that come from a run are
-those of the final database of run l3-k, from which the views of release 1.3
+those of the final database of run l3-l, from which the views of release 1.4
 come, unless a paragraph names another run.
 
 Outline
@@ -178,17 +178,20 @@ block's.
 
    * - rail
      - limit at full-load power
-     - final database, run signoff-l3-k
+     - final database, run signoff-l3-l
    * - VDD
      - 2.4%
-     - 1.68% (10.6 mV)
+     - 2.59% (16.3 mV), missed
    * - VSS
      - 2.4%
-     - 1.31% (8.2 mV)
+     - 1.54%
 
-The full-load power of the run is 94.7 mW at SS, of which about 51 mW is the
-macros' estimate (50.9 mW in run signoff-l3-e), so the figure rests on that
-estimate too.
+The VDD drop misses the limit at the profile macro, which lies midway
+between the VDD bump rows at 9.50 and 96.12 um. The top level must not rely
+on the block's VDD figure until the bump rows are moved so that a VDD row
+crosses that macro, which needs no change to the block's layout. About 51 mW
+of the full-load power is the macros' estimate (50.9 mW in run
+signoff-l3-e), so the figures rest on that estimate too.
 
 Clocks
 ------
@@ -221,7 +224,7 @@ Insertion delay
 ~~~~~~~~~~~~~~~
 
 The trees start at the pins. The insertion delays below are late arrivals at
-the register clock pins of the final database of run l3-k, in the functional
+the register clock pins of the final database of run l3-l, in the functional
 constraints with the flow's extracted parasitics (``make clock-report``).
 
 .. list-table::
@@ -232,21 +235,21 @@ constraints with the flow's extracted parasitics (``make clock-report``).
      - SS min / mean / max (ps)
      - FF min / mean / max (ps)
    * - ``clk``
-     - 10,912
-     - 303.8 / 323.0 / 355.0
-     - 178.5 / 196.1 / 224.5
+     - 10,918
+     - 306.4 / 323.0 / 352.4
+     - 179.3 / 196.3 / 222.8
    * - ``aclk``
      - 211
-     - 334.6 / 337.1 / 338.4
-     - 194.5 / 196.9 / 198.3
+     - 333.4 / 336.6 / 338.9
+     - 193.8 / 196.8 / 198.5
    * - ``tck``
      - 59
-     - 120.4 / 131.9 / 138.2
-     - 71.6 / 79.1 / 82.5
+     - 142.6 / 147.0 / 149.3
+     - 79.2 / 88.4 / 91.0
 
 The SRAM clock pins are taken off the ``clk`` tree ahead of the registers and
-arrive 42.8 to 55.6 ps before the register mean at FF at the pilot macros,
-66.6 ps at the tap store and 70.4 ps at the profile macro.
+arrive 45.4 to 58.2 ps before the register mean at FF at the pilot macros,
+68.7 ps at the tap store and 68.4 ps at the profile macro.
 
 Latency to match
 ~~~~~~~~~~~~~~~~
@@ -267,21 +270,20 @@ the tree in their arcs.
      - latency at FF (ps)
    * - ``clk``
      - pilot, sample and derotated streams, scan
-     - 299.6
-     - 182.3
+     - 299.7
+     - 182.5
    * - ``aclk``
      - AXI4-Lite
-     - 317.1
-     - 185.5
+     - 316.4
+     - 185.3
    * - ``tck``
      - TAP
-     - 122.2
-     - 73.5
+     - 136.5
+     - 82.3
 
 These are the mean arrivals that ``flow/view_sdc.tcl`` writes into the
-views' ``common.sdc`` from the final database of run l3-k. At SS they equal
-the means of sign-off's port skew items (run signoff-l3-k). ``aclk`` arrives 17.5 ps after
-``clk`` at SS and 3.2 ps after it at FF. The ECO took one of the ten
+views' ``common.sdc`` from the final database of run l3-l. ``aclk`` arrives
+16.7 ps after ``clk`` at SS and 2.8 ps after it at FF. The ECO took one of the ten
 balance buffers out of the ``aclk`` tree, the number that gave the best
 worst margin over the crossing paths of both directions.
 
@@ -327,7 +329,7 @@ gives the block's own output hold slack. The tables moved down by 6.0 to
 
 These fitted values are what the check compares, so on the input setup and
 hold and on the output hold its agreement (within 0.01 ps on the inputs and
-0.42 ps on the output hold, run l3-k) confirms that the fits reached the
+0.42 ps on the output hold, run l3-k, and 132 passing rows on run l3-l) confirms that the fits reached the
 models, and is not an independent measure of them.
 The SDC's output load (4 fF) is kept out of the models, because the writer
 had built it into every output table and the top level's load then came on
@@ -352,7 +354,7 @@ check-model-top``). A small top level launches every timed input of the
 block from a flop and catches every output in one, and drives each block
 clock pin through a BUFx4. It is timed once with the models and once flat,
 with the final netlist and the SPEF joined to the top's pins, and each block
-pin's worst setup and hold slack is compared. On the views of run l3-k the
+pin's worst setup and hold slack is compared. On the views of run l3-l the
 models differ from the flat timing as follows (model less flat, so a positive
 figure is optimistic):
 
@@ -365,26 +367,24 @@ figure is optimistic):
      - output setup (ps)
      - output hold (ps)
    * - SS
-     - +4.8 to +18.5
-     - -14.6 to -0.1
-     - +3.3 to +7.5
-     - -5.2 to -1.6
+     - +5.1 to +19.4
+     - -15.6 to +0.7
+     - +3.6 to +7.2
+     - -5.0 to -1.9
    * - FF
-     - +1.5 to +10.4
-     - -9.5 to -0.7
-     - -2.8 to +2.9
-     - -2.0 to +2.9
+     - +1.9 to +10.6
+     - -9.7 to +0.0
+     - -2.8 to +2.7
+     - -1.9 to +2.7
 
 With an 11 to 13 fF load on every pin net (one CKINVDCx20 input), the input
-setup figures grow to +55.5 ps at SS and +26.8 ps at FF. The models read the
-same in all four modes. The check fails on nearly every input setup row at
-both corners, on every output setup row at SS and on the ``aclk`` and
-``tck`` outputs at FF, and on 259 to 275 output hold rows at FF, so the
-models are optimistic at a real top level.
+setup figures grow to +55.7 ps at SS and +27.0 ps at FF. The models read the
+same in all four modes. The check fails on 9,494 of its 21,600 rows, most of
+them input setup rows, so the models are optimistic at a real top level.
 
 The cause is that the models' setup and hold values are scalars, and their
 clock-to-output tables depend on load only, so they ignore the edges that
-the top level brings:
+the top level brings (traced on the views of run l3-k):
 
 - A 58 ps edge from a top-level flop (191 ps with the load) slows each
   input's port buffer, which the scalar setup cannot see. This is about
@@ -400,7 +400,7 @@ the top level brings:
 A remainder of 4 to 7 ps on the ``clk`` paths is not explained. Until the
 models carry tables by input and clock slew, the top level should time the
 block's interface paths flat, with the netlist and SPEF as in the check, or
-add these differences to its margins for edges like the check's: 19 ps on
+add these differences to its margins for edges like the check's: 20 ps on
 input setup and 8 ps on output setup at SS, and 11 ps and 3 ps at FF, with
 3 ps on output hold at FF. Slower edges need more.
 
@@ -566,7 +566,8 @@ The BIST procedure is as follows:
    on the falling edge of ``tck``, and the ``clk`` domain starts BIST on the
    rise of the stored bit, after a two-flop synchronizer.
 3. Load IR 0101 and capture the 13-bit status until done (bit 0) is set.
-   BIST takes at most 50,000 ``clk`` cycles and needs 5,147 on the RTL.
+   BIST takes at most 50,000 ``clk`` cycles and needs 5,143 to 5,148 on the
+   RTL (run signoff-l3-l).
 4. Passed (bit 1) is set when done is set and no fail flag is. Flags 0 to 3
    are the pilot ping macros, 4 to 7 the pilot pong macros, 8 the tap store
    and 9 the power profile.
@@ -589,12 +590,12 @@ estimates until the macros have characterized corner views:
 
 - macro access, setup and hold times at SS and FF, and with them the slack of
   the pilot read, the tap store and the profile paths
-- the SRAM clock lead of 42.8 to 70.4 ps at FF and the hold margin at the
+- the SRAM clock lead of 45.4 to 68.7 ps at FF and the hold margin at the
   macro inputs that it sets
 - macro power, taken from the specification as 2.5 mW per active 256x128
   macro and 0.5 mW for the 64x28 macro
-- the full-load power of 94.7 mW at SS and the IR drop computed from it on
-  the final database of run signoff-l3-k
+- the full-load power at SS and the IR drop computed from it on the final
+  database of run signoff-l3-l
 
 The top level should keep margin on its supply and thermal budget for these
 figures until the macro views are replaced.

@@ -509,9 +509,13 @@ The outline is set again from the first synthesis, and frozen with the RTL.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at the content of commit bc96e23. From then on an RTL change
-needs a reason from a report, a review finding or a failing test. The sizes
-at the freeze, from its synthesis at the slow corner (run synth-l3-f):
+The RTL was frozen at the content of commit bc96e23. From then on an RTL change
+needs a reason from a report, a review finding or a failing test. Four faults
+that tests then showed were mended at commit 0d8777b: the TAP's update edge,
+a loop update lost to a BIST start, a whole symbol counted as dropped at a
+BIST start, and the order of the BIST status bits (verification plan,
+Findings from bist_edges and Own checks). The sizes at the freeze, from its
+synthesis at the slow corner (run synth-l3-f):
 
 .. list-table::
    :header-rows: 1
@@ -599,15 +603,15 @@ and the profile macro by 71 ps (run cts-l3-b), and hold repair covers the rest.
 
 The 60 ps lead is a means, not a limit. What it must give is the macros' 50 ps
 input hold at every corner and the pilot read's setup. On the final database
-of run l3-k the pilot macros lead the registers by 42.8 to 55.6 ps at FF, the
-tap store by 66.6 ps and the profile macro by 70.4 ps (``make clock-report``).
+of run l3-l the pilot macros lead the registers by 45.4 to 58.2 ps at FF, the
+tap store by 68.7 ps and the profile macro by 68.4 ps (``make clock-report``).
 On the extracted wires before the ECO's repair, the worst macro input has
-31.3 ps of hold slack beyond its 50 ps, and the pilot read 451.5 ps of setup
+40.8 ps of hold slack beyond its 50 ps, and the pilot read 407.4 ps of setup
 slack (the ECO's log). In sign-off's timing of the final database (run
-signoff-l3-k) the worst hold slack of every mode is +6.9 ps at FF, +10.7 ps at
-TT and +12.6 ps at SS, all on register paths, and the worst setup path at SS
-(+2.4 ps) is an ``aclk`` to ``clk`` crossing, not the pilot read. The hold
-buffers of the whole block take 0.83% of the cell area.
+signoff-l3-l) the worst hold slack of every mode is +6.3 ps at FF, +9.2 ps at
+TT and +12.0 ps at SS, all on register paths, and the worst setup path at SS
+(+2.4 ps) lies in a lane, not on the pilot read. The hold buffers of the
+whole block take 0.88% of the cell area.
 We therefore take the lead reached as sufficient.
 
 Power and routing

@@ -268,7 +268,7 @@ symbol has been correlated before the second arrives, as it is with the real
 that way. A stim command 6 then ends the timed part, and the pairs after it
 come back to back, so that a complete symbol waits for the lanes while the
 fitter runs (the power window). Sign-off judges the workload run's figure
-(73,024 cycles in run signoff-l3-k, the same in the resets run). The
+(73,024 cycles in run signoff-l3-l, the same in the resets run). The
 converge, errors, bist, limits and small_taps cases send the two symbols of
 a pair back to back, so the second waits for the lanes behind the first, and
 their figures (143,964 to 146,944 cycles in the same run) count two symbols'
@@ -512,7 +512,9 @@ either of the last two edges with ``tready`` high was counted as dropped. Ingest
 now handles every beat that the port took and abandons a symbol only once no
 such beat is left.
 
-The same run passes on the repaired RTL.
+The same run passes on the repaired RTL, and in run signoff-l3-l it passes
+in the gate-level runs on the synthesized and the final netlist, from three
+random starts and from all ones.
 
 Not checked
 -----------
@@ -534,15 +536,15 @@ Not checked
   ports depends on the instruction before the next rising edge, on which the
   RTL of release 1.3 loaded it too, so the two cannot be told apart from the
   ports. bist_edges checks the edge of Update-DR only.
-- bist_edges on the synthesized and the final netlist.
 
 Mutants
 -------
 
 The sign-off draw of 30 mutants over all modules catches 27 (90%, against a
 bar of 85%), and the control draw catches 18 of 20 (90%, bar 70%), in run
-signoff-l3-k with the eleven runs. The draw has been the same in every run
-since the RTL froze.
+signoff-l3-l with the twelve runs. The draw has stayed the same since the RTL
+froze, also after the repairs of commit 0d8777b, and so have its five
+survivors.
 
 Five survivors of earlier draws led to better tests:
 
@@ -741,11 +743,11 @@ any miss.
 Listed misses
 -------------
 
-Every own step of run l3-k's `make signoff` passed. ``make
-check-model-top``, written after that run, fails on its views with 9,854 of
-21,600 rows (``runs/model_top_l3k.rst``). The models are optimistic at a
-top level by up to 18.5 ps on input setup and 7.5 ps on output setup at SS,
-and by up to 2.9 ps on output hold at FF, because their setup and hold values
+In run l3-l every own step of `make signoff` passed except ``make
+check-model-top``, which fails on its views with 9,494 of 21,600 rows (9,854
+on run l3-k's, ``runs/model_top_l3k.rst``). The models are optimistic at a
+top level by up to 19.4 ps on input setup and 7.2 ps on output setup at SS,
+and by up to 2.7 ps on output hold at FF, because their setup and hold values
 are scalars and their clock-to-output tables depend on load only, so they
 ignore the input and clock edges that the top level brings. The models are
 not changed, and the integration notes give the top level's margins until

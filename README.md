@@ -9,119 +9,121 @@ Each loop drives an NCO derotator on the 122.88 Msps sample stream ahead of
 channel estimation. It is one flat block on ASAP7 at 983.04 MHz, with ten SRAM
 macros, full scan, memory BIST and an IEEE 1149.1 TAP.
 
-![routed layout of run l3-k without fill and filler cells: the macro row along the north edge with its channels, the logic band below with the profile macro, and the M7 and M9 straps](runs/route_l3k.png)
+![routed layout of run l3-l without fill and filler cells: the macro row along the north edge with its channels, the logic band below with the profile macro, and the M7 and M9 straps](runs/route_l3l.png)
 
-The picture is of run l3-k, drawn by `flow/picture.py` from its final DEF.
+The picture is of run l3-l, drawn by `flow/picture.py` from its final DEF.
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is commit 1720e8b. Its figures come from one
-uninterrupted `make signoff` from a clean checkout of commit 44eeffc into an
-empty build folder (run l3-k, `runs/signoff_l3k.rst`). The commits after
-44eeffc add `make ir-currents`, which `make signoff` does not run, and change
-documents and run records. The design is signed off, and every own step of
-the same `make signoff` passed:
+Release 1.4 is the commit that adds this section. It is not signed off,
+because the static drop on VDD misses its limit (see Open). Its figures come
+from run
+l3-l (`runs/signoff_l3l.rst`): one `make signoff` from a clean checkout of
+commit 0d8777b into an empty build folder, whose checkout was fast-forwarded
+to 760d3a5 (bench and documents only, no flow input) during the ECO, and
+which was stopped in sign-off when the flow's final timing read -28.4 ps.
+`make signoff` then ran again in the same checkout at commit 2ac468a, which
+adds a threshold-swap ECO stage, and the same build folder, and redid that
+stage and everything after it. Its sign-off command was still running
+(routing check) when this section was written, with every check before it
+read from its reports: setup and hold met in every mode and corner, the
+static drop on VDD over its limit (2.59%), and every bench run passing on the
+RTL and on both netlists. Its own steps all passed except `make
+check-model-top`, which fails as it did on release 1.3's views.
 
-    SIGNOFF PASS corvallis_afc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    make signoff: every step passed
+Release 1.4 changes these things from release 1.3:
 
-`signoff run signoff/corvallis_afc.toml --release -j 10` on the same build
-folder, after `make signoff` had written signoff-l3-k's figures into
-`runs/signoff.csv`, passed in 62 minutes, its record check comparing those
-figures:
+- The TAP latches the instruction and the BIST request on the falling edge
+  of `tck` in Update-IR and Update-DR, as IEEE 1149.1 requires, so a `tck`
+  stopped low after Update-DR starts BIST.
+- BIST no longer freezes the loops, so a pair counted on the edge that starts
+  BIST keeps its loop update, and a whole symbol whose `tlast` the port took
+  before `s_axis_pilot_tready` fell for BIST is counted valid.
+- Done rises two `clk` cycles after passed, running and the fail flags are
+  final and falls two cycles before they change, since the TAP samples them
+  on `tck` with no synchronizer.
+- The TAP port budgets count between opposite `tck` edges, which leaves 2 ns
+  inside the block (12 ns before), in every mode and in the SDC views.
+- The static drop is computed with one staggered bump array shared by VDD
+  and VSS, 50 um between neighbouring bumps of either rail (two 50 um arrays
+  with bumps 35.4 um apart before). VDD then drops 2.59% at the profile
+  macro, over the 2.4% limit, and the miss stands in `signoff/pending`.
+- A threshold-swap ECO stage (`flow/eco_vt.tcl`) recovers setup on the
+  routed database without moving a wire.
+- The bench has a twelfth run, bist_edges, and `make mbist-order` checks the
+  status order on `afc_mbist` alone (in `make ci`).
 
-    SIGNOFF PASS corvallis_afc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+The RTL, constraint and IR items were put into this one layout. No ECO
+script or metal patch of release 1.3 became unneeded, since release 1.3's
+ECO is the flow's own scripted stage, which ran again here.
 
-Release 1.3 changes three things from release 1.2:
-
-- The ECO chooses how many `aclk` balance buffers to take out from the
-  crossing paths of both directions in the functional and the shift view,
-  and repairs hold to a margin of 7 ps (3 ps before), since a top level's
-  own timing reads a block's hold a few ps worse than the block alone. Hold
-  rose to +6.9 ps at FF and setup fell to +2.4 ps at SS.
-- Each mode and corner has an early timing model (`_min`), fitted to the
-  block's output hold, for the top level's early side.
-- The SDC views are self-contained, and the TAP map gives the shift order
-  and the BIST sequence.
-
-After the release, main adds `make check-model-top` to `make signoff`. It
-times the timing models at a small top level against flat timing of the
-netlist and SPEF, and it fails on release 1.3's views, so `make signoff` on
-main now ends with a failed step (see Open below and `runs/model_top_l3k.rst`).
-The design, the flow and the views are unchanged.
-
-Release 1.2 (commit 9ed339f, run l3-i) was signed off, with every own step
-passing. Release 1.1 (commit a38cb86, run l3-f) had SIGNOFF PASS, but two own
-checks failed on it, so its views were not fit for hand-off. Release 1.0
-(commit eb8f1bf, figures from commit 966749e on run l3-e) was not signed
-off. Its open item was the FF slew on one fitter net.
+Release 1.3 (commit 1720e8b, run l3-k) and release 1.2 (commit 9ed339f, run
+l3-i) were signed off, with every own step passing. Release 1.1 (commit
+a38cb86, run l3-f) had SIGNOFF PASS, but two own checks failed on it, so its
+views were not fit for hand-off. Release 1.0 (commit eb8f1bf, figures from
+commit 966749e on run l3-e) was not signed off. Its open item was the FF
+slew on one fitter net.
 
 ## Targets and results
 
-Figures come from the sign-off command on the final database of run l3-k
-(signoff-l3-k, commit 44eeffc) and from the own steps of the same `make
-signoff`, unless a row names another run. Runs l3-e to l3-k are the same up
-to the ECO, so the figures named l3-e hold for all of them.
+Figures come from the sign-off command on the final database of run l3-l
+(signoff-l3-l, commit 2ac468a) and from the own steps of the same `make
+signoff`, unless a row names another run.
 
 | target | limit | result | run |
 |---|---|---|---|
-| core clock `clk`, setup | 983.04 MHz (1.017253 ns), no violation | +2.4 ps at SS in func, capture and bist; +137 ps at TT, +199 ps at FF; shift +2.21 ns | signoff-l3-k |
-| hold, every mode | no violation | +12.6 ps at SS, +10.7 ps at TT, +6.9 ps at FF, on register paths | signoff-l3-k |
-| symbol time (`symbol_cycles`) | at most 140,000 cycles | 73,024 | signoff-l3-k, bench |
-| derotator latency (`derotator_latency`) | at most 12 cycles | 11 | signoff-l3-k, bench |
-| BIST on all ten macros (`bist_cycles`) | at most 50,000 cycles | 5,147 to 5,163 on the RTL; the bist and bist_fault runs pass on the synthesized and the final netlist | signoff-l3-k, bench and gatesim |
+| core clock `clk`, setup | 983.04 MHz (1.017253 ns), no violation | +2.4 ps at SS in func, capture and bist (lane 1, after the threshold swap); +141 ps at TT, +191 ps at FF; shift +1.21 ns | signoff-l3-l |
+| hold, every mode | no violation | +12.0 ps at SS, +9.2 ps at TT, +6.3 ps at FF, on register paths | signoff-l3-l |
+| TAP ports | 8 ns outside, 2 ns inside | met at every corner, from the falling edge of `tck` to the rising one (the shift view's worst setup, `tdi`, +1.21 ns at SS) | signoff-l3-l |
+| symbol time (`symbol_cycles`) | at most 140,000 cycles | 73,024 | signoff-l3-l, bench |
+| derotator latency (`derotator_latency`) | at most 12 cycles | 11 | signoff-l3-l, bench |
+| BIST on all ten macros (`bist_cycles`) | at most 50,000 cycles | 5,143 to 5,148 on the RTL; bist, bist_fault and bist_edges pass on the synthesized and the final netlist | signoff-l3-l, bench and gatesim |
 | correlator lanes | 3 to 6 | 3 | synth-l3 |
-| synthesized cells | at most 150,000 (1.5 x 100,000) | 118,817 (110,228 without buffers and ties) | signoff-l3-k, size |
-| code coverage | 90% of lines and of branches | 99.5% of lines, 98.5% of branches | signoff-l3-k, coverage |
-| mutants | 85% of 30, 70% of 20 in control logic | 90% (27 of 30), control 90% (18 of 20) | signoff-l3-k, mutants |
-| die and core | 286.2 x 192.24 um die, 1.5:1 core | 286.2 x 192.24 um die (55,019 um2), 281.88 x 187.92 um core (1.50) | signoff-l3-k, goals |
+| mutants | 85% of 30, 70% of 20 in control logic | 90% (27 of 30), control 90% (18 of 20) | signoff-l3-l, mutants |
+| die and core | 286.2 x 192.24 um die, 1.5:1 core | 286.2 x 192.24 um die, 281.88 x 187.92 um core (1.50) | l3-l |
 | starting utilization | 52% | 51.6% after taps | `make check-layout` |
-| SLVT share | at most 25% of cells | 21.64% of cells, 19.43% of cell area | `make check-layout` |
-| hold buffers | under 8% of cell area | 1,815 buffers, 0.83% of cell area | `make check-layout` |
+| SLVT share | at most 25% of cells | 22.69% of cells, 20.36% of cell area | `make check-layout` |
+| hold buffers | under 8% of cell area | 1,915 buffers, 0.88% of cell area | `make check-layout` |
 | scan chains | 16, lengths within 2% | 16 chains of 694 and 695 flops (0.14%), one lockup latch, each `scan_out` gated by `test_mode`; shift simulation of every chain and the four-state check on the final netlist pass | `make check-scan-final scan-shift` |
-| macro clock lead (review finding R9) | about 60 ps at FF | 42.8 to 55.6 ps at the pilot macros, 66.6 at the tap store, 70.4 at the profile macro; every macro input meets hold | `make clock-report`, signoff-l3-k |
-| clock skew and balance | | skew 51.1 ps on `clk` at SS (`make clock-report`); `aclk` mean arrival 17.5 ps behind `clk` at SS and 3.2 ps at FF (41 ps behind in signoff-l3-a, 6.9 ps ahead in signoff-l3-i); the worst crossing setup +2.4 ps | signoff-l3-k |
-| global routing | no overflow | no overflow on M2 to M7, M2 at 49.1% of its capacity | l3-e to l3-k |
-| detailed routing | no violation | 0 router violations; sign-off finds 0 shorts and 0 opens of 123,397 signal nets | l3-k, signoff-l3-k |
-| DRC, LVS, GDS | clean | drc and lvs pass (the kit has no device deck; the drc deck ran on 116 of 580 windows) | signoff-l3-k |
-| power at full load | | 94.7 mW at SS, 50.9 mW of it the macros' estimate | signoff-l3-k; macro share from signoff-l3-e |
-| static IR drop | at most 2.4% | 1.68% on VDD, 1.31% on VSS (4.67% and 4.23% on the old grid) | signoff-l3-k, `runs/ir_grid.rst` |
-| slew | at most 0.32 ns | 0 pins over; worst 0.2764 ns at FF, 0.2735 ns at SS (0.3322 ns at FF in signoff-l3-e) | signoff-l3-k |
-| port buffers | every port buffered | every port buffered | signoff-l3-k |
-| M7 tracks left to signals | at least 50% | 51.9%, the reserved third of M7 empty | `make check-layout`, l3-k |
-| timing models at a top level | | optimistic by up to 18.5 ps (input setup) and 7.5 ps (output setup) at SS with a 58 ps input edge and a BUFx4 on each clock pin, up to 55.5 ps on input setup with 11 fF more on the pin nets; fails | `make check-model-top` on l3-k's views |
-| timing models against the block | | inputs within 0.01 ps (fitted to the block's derated slack; 5.3 to 20.3 ps optimistic as written); clock-to-output within 0.29 to 0.45 ps; output hold of the early models within 0.42 ps; no `scan_out` arc in func and bist | `make check-timing-models`, l3-k |
-| CI time | about 20 minutes | 11 to 17 minutes on a quiet machine (29 beside other runs), from 51 before timing-driven placement left CI | dry runs of `.ci/run` |
-
+| macro clock lead (review finding R9) | about 60 ps at FF | 45.4 to 58.2 ps at the pilot macros, 68.7 at the tap store, 68.4 at the profile macro | `make clock-report` |
+| clock skew and balance | | skew 46.0 ps on `clk` at SS (`make clock-report`); `aclk` mean arrival 16.7 ps behind `clk` at SS and 2.8 ps at FF | l3-l |
+| global routing | no overflow | no overflow on M2 to M7, M2 at 49.3% of its capacity | l3-l |
+| detailed routing | no violation | 0 router violations after detailed routing and after the ECO route | l3-l |
+| static IR drop | at most 2.4% | **2.59% on VDD (missed)**, 1.54% on VSS, with one staggered 50 um bump array shared by both rails; listed in `signoff/pending` | signoff-l3-l |
+| M7 tracks left to signals | at least 50% | 51.9%, the reserved third of M7 empty | `make check-layout` |
+| timing models at a top level | | optimistic by up to 19.4 ps (input setup) and 7.2 ps (output setup) at SS, and up to 55.7 ps on input setup with loaded pin nets; fails | `make check-model-top` on l3-l's views |
+| timing models against the block | | 132 rows pass (the inputs are fitted to the block's slack, so these rows confirm the fit) | `make check-timing-models`, l3-l |
+| CI time | about 20 minutes | 24 minutes at commit eb4e407, at the lowest CPU priority beside the flow run of l3-l; 11 to 17 minutes on a quiet machine at earlier commits | dry runs of `.ci/run` |
 ## Status
 
 Closed:
 - specification, interface specification, integration notes and review table (`doc/`)
 - bit-accurate reference model and the generated test cases
-- RTL of every unit at full size, `LANES` = 3, frozen at commit bc96e23
-- self-checking testbench with eleven runs, passing on the RTL and, in sign-off's gate-level runs, on the synthesized and the final netlist
+- RTL of every unit at full size, `LANES` = 3, frozen at commit bc96e23 and repaired at 0d8777b for four faults that tests showed (TAP update edge, loop update at a BIST start, whole symbol at a BIST start, BIST status order)
+- self-checking testbench with twelve runs, passing on the RTL and, in sign-off's gate-level runs, on the synthesized and the final netlist; bist_edges fails on the RTL before the repairs and passes at `LANES` 3 to 6
+- `make mbist-order`, the BIST status order on `afc_mbist` alone, failing on the RTL before the repairs
 - code coverage and mutants above their bars
-- setup and hold in every mode and corner, the shorts at the macro row, the static drop, the port buffers and the clock balance, each fixed at its cause and passed from signoff-l3-e on
-- the FF slew on one fitter net, split in the ECO and passed from signoff-l3-f on
-- SIGNOFF PASS from one uninterrupted `make signoff` on a clean checkout, with every own step passing (run l3-k, release 1.3)
+- setup and hold in every mode and corner, with the TAP ports timed between opposite `tck` edges (run signoff-l3-l)
 - 16 scan chains with their chain file, STIL definition and shift simulation on the final netlist, and each `scan_out` held at 0 outside test mode by its `test_mode` gate
 - the four-state check on the final netlist
-- flow from RTL to GDS with the timing ECO on the routed database, from a clean build folder in `make signoff`
-- the hand-off views, built from the ECO's database and checked (`views: 54 passed`), the timing models fitted to the block's derated slack and written without the SDC's output load, with an early model for each mode and corner
+- flow from RTL to GDS with the timing ECO and the threshold-swap ECO on the routed database
+- the hand-off views, built from the final database and checked (`views: 54 passed`)
 - `make check-layout`, with the macros' LOCKED status kept through the ECO
-- the static drop by layer group on the final layout and the grid currents by layer (`make ir-layers`, `make ir-currents`, `runs/ir_grid.rst`)
 
 Open:
-- the timing models are optimistic at a top level, by up to 18.5 ps on input setup and 7.5 ps on output setup at SS and 2.9 ps on output hold at FF, because their setup and hold values are scalars and their clock-to-output tables depend on load only; `make check-model-top` fails on release 1.3's views (9,854 of 21,600 rows), and the integration notes give the margins that the top level needs until the models carry slew-dependent tables
+- static drop on VDD is 2.59% against 2.4% with one staggered 50 um bump array shared by both rails (run signoff-l3-l, `signoff/pending`). The worst point is the profile macro, which lies midway between two VDD bump rows. Moving the rows so that a VDD row crosses the macro changes no layout, because M9 has a strap under every bump column, but it was not analysed in this release
+- the timing models are optimistic at a top level, by up to 19.4 ps on input setup and 7.2 ps on output setup at SS and 2.7 ps on output hold at FF, because their setup and hold values are scalars and their clock-to-output tables depend on load only; `make check-model-top` fails (9,494 of 21,600 rows), so `make signoff` ends with a failed step, and the integration notes give the margins that the top level needs
+- the edge of Update-IR is not visible at the ports, so no bench run checks it (verification plan, Not checked)
 - mutants 7, 21 and 25 survive, each listed with its argument in the verification plan (`doc/verification.rst`)
-- the timing-model check's input rows confirm the fit of the models rather than measure them, because the values that it compares are the ones that were fitted; `make check-model-top` is the independent measure, and it fails (first item)
+- the timing-model check's input rows confirm the fit of the models rather than measure them; `make check-model-top` is the independent measure, and it fails
 
 ## Size against the plan
 
 The plan estimated about 50,000 placed instances. At `LANES` 3, the smallest
 value the specification accepts, synthesis gives 118,817 cells (110,228
-without buffers and ties), and the final layout of run l3-k places 123,048
-cells with the taps, the buffers of the tree and the repairs and the 16 `scan_out` gates, before fill. A lane is about 13,000 cells, and the fitter and the
+without buffers and ties) at the freeze, and the final layout of run l3-l
+places 122,802 cells with the taps, the buffers of the tree and the repairs
+and the 16 `scan_out` gates, before fill. A lane is about 13,000 cells, and the fitter and the
 derotator about 23,000 each, because the arithmetic that the specification
 fixes (eight partial-product multipliers per lane, 36-bit accumulators, the
 CORDIC stages) maps onto ASAP7's small cells. ABC's mappings changed the count
@@ -157,8 +159,8 @@ command, which the project needs and does not contain.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: design list, model self-check, TAP map, four-state check, `signoff` lock, design, bench, coverage and mutants, the flow through global placement and scan stitching with its constraint, floorplan and scan chain checks, and `signoff --early` on the placed database |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` | the flow stages, each writing `build/flow/STAGE.odb`; `eco` is the timing ECO on the routed database, which `final`, the views and sign-off read |
+| `make ci` | the test command: design list, model self-check, TAP map, BIST status order, four-state check, `signoff` lock, design, bench, coverage and mutants, the flow through global placement and scan stitching with its constraint, floorplan and scan chain checks, and `signoff --early` on the placed database |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` | the flow stages, each writing `build/flow/STAGE.odb`; `eco` is the timing ECO and the threshold swap on the routed database, which `final`, the views and sign-off read |
 | `make gds`, `make views` | the GDS and the hand-off views in `build/flow/views` |
 | `make signoff` | every stage from a clean checkout, `signoff run` in every mode and corner, and the project's own view, timing-model, layout, scan, clock and four-state checks on the final database and netlist |
 | `make congestion` | the congestion picture of the global route |
@@ -166,6 +168,7 @@ command, which the project needs and does not contain.
 | `make ir-currents` | the largest current in each layer and via layer of the grid, overall and around the profile macro, and the worst supply point, from the sign-off command's IR files (after `make signoff`) |
 | `make ir-layers` | the static drop with each layer group of the grid made near ideal in turn, from the inputs of the sign-off command's IR step (after `make signoff`) |
 | `make cases`, `make lanes`, `make xcheck` | test cases from the reference model, the testbench at `LANES` 3 to 6, and the four-state check on the RTL |
+| `make mbist-order` | the BIST status order on `afc_mbist` alone with the macro models, fault-free and with a stuck cell (part of `make ci`) |
 
 `THREADS` (default 8) pins the thread count, so runs repeat exactly. Detailed
 routing and the ECO route run alone at `ROUTE_THREADS` (default 8), since they
@@ -186,7 +189,8 @@ release commit a38cb86, at the lowest CPU priority beside the release run, and i
 and in 29 minutes at commit 50e44b0, at the lowest CPU priority beside the
 release run of l3-k and four timing sessions, with the machine's load at
 about 22 on 15 cores, and in 11 minutes at commit 7ab1e81 on an otherwise
-idle machine.
+idle machine, and in 24 minutes at commit eb4e407, at the lowest CPU priority
+beside the flow run of l3-l.
 
 The block is flat, so the requirement's flat timing script across a hierarchy
 does not apply, and there is none.
