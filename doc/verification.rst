@@ -743,6 +743,11 @@ any miss.
 Listed misses
 -------------
 
+In run signoff-l3-l the sign-off command's comparison of the final netlist
+with the RTL fails on one lane-1 compare point left to random runs, while the
+final netlist is equivalent to the synthesized one. Its cause is not traced
+(``runs/signoff_l3l.rst``, ``signoff/pending``).
+
 In run l3-l every own step of `make signoff` passed except ``make
 check-model-top``, which fails on its views with 9,494 of 21,600 rows (9,854
 on run l3-k's, ``runs/model_top_l3k.rst``). The models are optimistic at a

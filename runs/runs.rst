@@ -206,7 +206,7 @@ cause and fix of each.
      - signoff_l3k
    * - l3-l
      - 0d8777b (repaired RTL, TAP budgets and bump array), one `make signoff` from a clean checkout and an empty build folder, fast-forwarded to 760d3a5 (bench and documents) during the ECO; stopped in sign-off, and `make signoff` run again at 2ac468a, which adds the threshold-swap stage, in the same build folder
-     - GDS, views, own checks and sign-off (signoff-l3-l): setup and hold met, VDD drop 2.59% over its limit (pending), model top-level check failed; release 1.4
+     - GDS, views, own checks and sign-off (signoff-l3-l): SIGNOFF FAIL on rtl (lane 1, cause not traced) and ir (VDD 2.59%), both pending; setup and hold met; model top-level check failed; release 1.4, not signed off
      - -19.8 (global route); -16.1 extracted before the ECO (aclk to clk crossing), -28.4 after its reroute (lane 1, behind a slew repeater), +2.4 after the threshold swap (flow and sign-off)
      -
      - +6.3 ps (sign-off, FF)

@@ -20,8 +20,23 @@ Commit 2ac468a adds the threshold-swap stage, and `make signoff` was started
 again at 18:33 in the same checkout, fast-forwarded to 2ac468a, and the same
 build folder. By the stage hashes it ran the new stage, finish, the GDS, the
 views, the own steps and the sign-off command, and nothing before them.
-When this record was written the sign-off command was in its routing check,
-and the figures below are read from the reports of its finished checks.
+It ended at 19:52:
+
+.. code-block:: text
+
+   SIGNOFF FAIL corvallis_afc (not signed off): 26 passed; failed: rtl, ir; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   make signoff: a step failed; make's 'Error' lines above name it
+
+The failed own step is ``make check-model-top``. The sign-off command's two
+failures::
+
+   FAIL  rtl          6 of 7 items passed, 1781 s
+           fail random: 64 differences from the RTL in 64 random runs of 20000 cycles: g_lane[1].u_lane.x_i[0] in cycle 0, ...
+           note: not a full proof: 1 of 35147 compare points rest on 20000 random cycles (g_lane[1].u_lane.qc_low[23])
+   FAIL  ir           1 of 2 items passed, 3072 s
+
+   VDD  Worstcase IR drop: 1.63e-02 V   Percentage drop  : 2.59 %
+   VSS  Percentage drop  : 1.54 %
 
 What changed from release 1.3
 -----------------------------
@@ -241,6 +256,12 @@ Written by ``scripts/worst_paths.py`` from
 What failed or went unchecked
 -----------------------------
 
+- The comparison of the final netlist with the RTL fails on lane 1 (above).
+  Equiv of the final netlist with the synthesized one passes, and the 14
+  flops that the threshold swap moved to ``SDFHx1_ASAP7_75t_SL``, all in
+  lane 1, have the same Liberty function as the LVT cell. Release 1.3's run
+  passed this check. The cause was not traced in this session, and the item
+  stands in ``signoff/pending``.
 - The static drop on VDD misses the limit (2.59% against 2.4%). The worst
   point is the profile macro at y 52 um, midway between the VDD bump rows at
   9.50 and 96.12 um. It stands in ``signoff/pending``. Rows moved so that a

@@ -15,21 +15,22 @@ The picture is of run l3-l, drawn by `flow/picture.py` from its final DEF.
 
 ## Release 1.4
 
-Release 1.4 is the commit that adds this section. It is not signed off,
-because the static drop on VDD misses its limit (see Open). Its figures come
-from run
+Release 1.4 is the commit that adds this section. It is not signed off:
+the static drop on VDD misses its limit, and the comparison of the final
+netlist with the RTL fails (see Open). Its figures come from run
 l3-l (`runs/signoff_l3l.rst`): one `make signoff` from a clean checkout of
 commit 0d8777b into an empty build folder, whose checkout was fast-forwarded
 to 760d3a5 (bench and documents only, no flow input) during the ECO, and
 which was stopped in sign-off when the flow's final timing read -28.4 ps.
 `make signoff` then ran again in the same checkout at commit 2ac468a, which
 adds a threshold-swap ECO stage, and the same build folder, and redid that
-stage and everything after it. Its sign-off command was still running
-(routing check) when this section was written, with every check before it
-read from its reports: setup and hold met in every mode and corner, the
-static drop on VDD over its limit (2.59%), and every bench run passing on the
-RTL and on both netlists. Its own steps all passed except `make
-check-model-top`, which fails as it did on release 1.3's views.
+stage and everything after it:
+
+    SIGNOFF FAIL corvallis_afc (not signed off): 26 passed; failed: rtl, ir; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    make signoff: a step failed; make's 'Error' lines above name it
+
+Both failed checks now stand in `signoff/pending`. The own steps all passed
+except `make check-model-top`, which fails as it did on release 1.3's views.
 
 Release 1.4 changes these things from release 1.3:
 
@@ -79,6 +80,9 @@ signoff`, unless a row names another run.
 | derotator latency (`derotator_latency`) | at most 12 cycles | 11 | signoff-l3-l, bench |
 | BIST on all ten macros (`bist_cycles`) | at most 50,000 cycles | 5,143 to 5,148 on the RTL; bist, bist_fault and bist_edges pass on the synthesized and the final netlist | signoff-l3-l, bench and gatesim |
 | correlator lanes | 3 to 6 | 3 | synth-l3 |
+| synthesized cells | at most 150,000 (1.5 x 100,000) | 118,585 (109,996 without buffers and ties) | signoff-l3-l, size |
+| code coverage | 90% of lines and of branches | 99.5% of lines, 98.5% of branches | signoff-l3-l, coverage |
+| netlist against RTL | every register matches | **fails**: one lane-1 point rests on random runs, which differ at `x_i` (see Open); equiv with the synthesized netlist passes | signoff-l3-l, rtl and equiv |
 | mutants | 85% of 30, 70% of 20 in control logic | 90% (27 of 30), control 90% (18 of 20) | signoff-l3-l, mutants |
 | die and core | 286.2 x 192.24 um die, 1.5:1 core | 286.2 x 192.24 um die, 281.88 x 187.92 um core (1.50) | l3-l |
 | starting utilization | 52% | 51.6% after taps | `make check-layout` |
@@ -88,7 +92,8 @@ signoff`, unless a row names another run.
 | macro clock lead (review finding R9) | about 60 ps at FF | 45.4 to 58.2 ps at the pilot macros, 68.7 at the tap store, 68.4 at the profile macro | `make clock-report` |
 | clock skew and balance | | skew 46.0 ps on `clk` at SS (`make clock-report`); `aclk` mean arrival 16.7 ps behind `clk` at SS and 2.8 ps at FF | l3-l |
 | global routing | no overflow | no overflow on M2 to M7, M2 at 49.3% of its capacity | l3-l |
-| detailed routing | no violation | 0 router violations after detailed routing and after the ECO route | l3-l |
+| detailed routing | no violation | 0 router violations after detailed routing and after the ECO route; sign-off's routing, drc and lvs checks pass | l3-l, signoff-l3-l |
+| power at full load | | 94.9 mW at SS, 50.9 mW of it the macros' estimate | signoff-l3-l |
 | static IR drop | at most 2.4% | **2.59% on VDD (missed)**, 1.54% on VSS, with one staggered 50 um bump array shared by both rails; listed in `signoff/pending` | signoff-l3-l |
 | M7 tracks left to signals | at least 50% | 51.9%, the reserved third of M7 empty | `make check-layout` |
 | timing models at a top level | | optimistic by up to 19.4 ps (input setup) and 7.2 ps (output setup) at SS, and up to 55.7 ps on input setup with loaded pin nets; fails | `make check-model-top` on l3-l's views |
@@ -111,6 +116,7 @@ Closed:
 - `make check-layout`, with the macros' LOCKED status kept through the ECO
 
 Open:
+- the comparison of the final netlist with the RTL fails (run signoff-l3-l, `signoff/pending`): one compare point in lane 1 (`qc_low[23]`) is left to 64 random runs, which report differences at `g_lane[1].u_lane.x_i` from cycle 0. The final netlist is equivalent to the synthesized one (equiv passes), and the threshold swap put 14 lane-1 flops on the SLVT scan flop, whose Liberty function equals the LVT one. The cause is not traced
 - static drop on VDD is 2.59% against 2.4% with one staggered 50 um bump array shared by both rails (run signoff-l3-l, `signoff/pending`). The worst point is the profile macro, which lies midway between two VDD bump rows. Moving the rows so that a VDD row crosses the macro changes no layout, because M9 has a strap under every bump column, but it was not analysed in this release
 - the timing models are optimistic at a top level, by up to 19.4 ps on input setup and 7.2 ps on output setup at SS and 2.7 ps on output hold at FF, because their setup and hold values are scalars and their clock-to-output tables depend on load only; `make check-model-top` fails (9,494 of 21,600 rows), so `make signoff` ends with a failed step, and the integration notes give the margins that the top level needs
 - the edge of Update-IR is not visible at the ports, so no bench run checks it (verification plan, Not checked)
